@@ -152,6 +152,24 @@ floorplan-top:
 place-top:
 	$(TOP_FLOW) place
 
+cts-top:
+	$(TOP_FLOW) cts
+
+# As in the partition, routing and finishing take the saved database of the
+# stage before as it is.
+.PHONY: cts-top grt-top route-top final-top
+grt-top:
+	$(TOP_FLOW) do-grt
+
+$(TOP_RESULTS)/5_1_grt.odb:
+	$(TOP_FLOW) do-grt
+
+route-top: $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+final-top:
+	$(TOP_FLOW) do-finish do-gds
+
 # A hook script is no make prerequisite, so a changed hook needs the stage
 # and those after it cleaned.
 clean-floorplan-top:
@@ -161,9 +179,11 @@ clean-top:
 	$(TOP_FLOW) clean_all
 
 .PHONY: timing-top ir-top check-em-top check-tm2-top early-top
+TOP_STAGE ?= 3_place
+
 timing-top:
-	BFN_STAGE=3_place $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/top/report_timing.tcl \
-	  RUN_LOG_NAME_STEM=3_place_timing
+	BFN_STAGE=$(TOP_STAGE) $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/top/report_timing.tcl \
+	  RUN_LOG_NAME_STEM=$(TOP_STAGE)_timing
 
 ir-top:
 	BFN_STAGE=3_place $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/top/grid_ir.tcl \
@@ -180,6 +200,84 @@ check-tm2-top:
 early-top:
 	signoff run signoff/bfn_top.toml --early $(TOP_RESULTS)/3_place.odb \
 	  -D pfb_views=$(PFB_VIEWS)
+
+# ============================================================================
+# Own checks of the final layouts
+# ============================================================================
+
+# Sign-off runs of each level, whose IR solutions the current-density
+# checks read
+PFB_SIGNOFF = build/signoff/bfn_pfb
+TOP_SIGNOFF = build/signoff/bfn_top
+CHECKS      = build/checks
+
+.PHONY: four-state em-pfb em-top tm2-top channels-top flat-timing column-path
+
+# Flat timing reads each level's netlist and extraction from its sign-off run
+flat-timing:
+	FLAT_TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v \
+	FLAT_TOP_SPEF=$(TOP_SIGNOFF)/parasitics/CORNER.spef \
+	FLAT_PFB_NETLIST=$(PFB_SIGNOFF)/layout/final.v \
+	FLAT_PFB_SPEF=$(PFB_SIGNOFF)/parasitics/CORNER.spef \
+	FLAT_OUT=$(CHECKS)/flat_timing scripts/flat_timing.sh
+
+column-path:
+	python3 scripts/column_path.py
+
+four-state:
+	scripts/four_state_sim.sh --out $(CHECKS)/four_state
+
+em-pfb:
+	python3 scripts/check_grid_em_signoff.py --config signoff/bfn_pfb.toml \
+	  --run $(PFB_SIGNOFF) --odb $(PFB_RESULTS)/6_final.odb
+
+em-top:
+	python3 scripts/check_grid_em_signoff.py --config signoff/bfn_top.toml \
+	  --run $(TOP_SIGNOFF) --odb $(TOP_RESULTS)/6_final.odb
+
+tm2-top:
+	python3 scripts/check_tm2_spacing.py $(TOP_RESULTS)/6_final.odb
+
+channels-top:
+	CHANNELS_ODB=$(TOP_RESULTS)/6_final.odb openroad -no_init -exit scripts/check_channels.tcl
+
+# ============================================================================
+# Sign-off of every level
+# ============================================================================
+
+# Both levels from their RTL to GDS, the partition's views, the sign-off
+# command on each level and the own checks. Every step runs, and the target
+# fails at the end if one failed. The steps' exit status is kept in
+# $(CHECKS)/signoff.status.
+SIGNOFF_CORES ?= 8
+OWN_CHECKS     = check-floorplan-pfb four-state column-path flat-timing em-pfb em-top \
+                 tm2-top channels-top
+
+.PHONY: signoff build-pfb build-top
+build-pfb:
+	$(MAKE) NUM_CORES=$(SIGNOFF_CORES) synth-pfb floorplan-pfb place-pfb cts-pfb
+	$(MAKE) NUM_CORES=$(SIGNOFF_CORES) route-pfb final-pfb views-pfb
+
+build-top:
+	$(MAKE) NUM_CORES=$(SIGNOFF_CORES) synth-top floorplan-top place-top cts-top
+	$(MAKE) NUM_CORES=$(SIGNOFF_CORES) route-top final-top
+
+signoff:
+	mkdir -p $(CHECKS)
+	rm -f $(CHECKS)/signoff.status
+	$(MAKE) build-pfb
+	signoff run signoff/bfn_pfb.toml -j 4 --out $(PFB_SIGNOFF); \
+	  echo "signoff-pfb $$?" >> $(CHECKS)/signoff.status
+	$(MAKE) build-top
+	signoff run signoff/bfn_top.toml -j 4 --out $(TOP_SIGNOFF); \
+	  echo "signoff-top $$?" >> $(CHECKS)/signoff.status
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) $$check > $(CHECKS)/$$check.log 2>&1; \
+	  echo "$$check $$?" >> $(CHECKS)/signoff.status; \
+	  tail -n 1 $(CHECKS)/$$check.log; \
+	done
+	cat $(CHECKS)/signoff.status
+	! grep -qv ' 0$$' $(CHECKS)/signoff.status
 
 # ============================================================================
 # Continuous integration
@@ -211,10 +309,11 @@ ci-cases:
 	diff -r -q -x README.rst tests/cases $(CI_DIR)/cases
 
 ci-function:
-	signoff run signoff/bfn_top.toml --only lock,design,bench,mutants -j 4 \
+	signoff run signoff/bfn_top.toml --only lock,design,bench,mutants,coverage -j 4 \
 	  --out build/signoff/ci_top_function
-	signoff run signoff/bfn_pfb.toml --only lock,design,bench,mutants -j 4 \
+	signoff run signoff/bfn_pfb.toml --only lock,design,bench,mutants,coverage -j 4 \
 	  --out build/signoff/ci_pfb_function
+	scripts/four_state_sim.sh --out $(CI_DIR)/four_state
 
 # Partition through global and detailed placement, its checks, views of the
 # placed partition for the top's synthesis, and both levels' early runs

@@ -15,8 +15,14 @@ set setup_margin $::env(SETUP_SLACK_MARGIN)
 if {[info exists ::env(CTS_SETUP_MARGIN)]} {
   set setup_margin $::env(CTS_SETUP_MARGIN)
 }
+# CTS_SETUP_MOVES, where a flow sets it, leaves out buffering moves, which
+# strung single-fanout rebuffer chains on the top's spine paths.
+set moves {}
+if {[info exists ::env(CTS_SETUP_MOVES)]} {
+  set moves [list -sequence $::env(CTS_SETUP_MOVES)]
+}
 repair_timing -setup_margin $setup_margin -hold_margin $::env(HOLD_SLACK_MARGIN) \
-  -repair_tns $::env(TNS_END_PERCENT) -match_cell_footprint -verbose
+  -repair_tns $::env(TNS_END_PERCENT) -match_cell_footprint -verbose {*}$moves
 
 detailed_placement
 check_placement -verbose

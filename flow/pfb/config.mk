@@ -64,6 +64,11 @@ export PLACE_DENSITY         = 0.65
 # repair_design keeps 40 %.
 export CAP_MARGIN            = 40
 
+# repair_design met the 0.595 ns slew limit of an SRAM address pin on the
+# flow's extraction with nothing to spare, and sign-off read 0.652 ns there
+# (run record pfb_signoff_2), so slew is repaired with 20 % margin too.
+export SLEW_MARGIN           = 20
+
 export SCAN_CHAINS           = 2
 export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/post_place.tcl

@@ -64,6 +64,13 @@ if {$mode in {func mbist}} {
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
+# A clock gate enable on the spine had a 1.35 ns slew after the tree, and
+# sign-off reads 12 % more capacitance than the flow (run record
+# top_cts_7), so the flow repairs every slew above 1 ns, as the partition's.
+if {$mode eq "flow"} {
+    set_max_transition 1.0 [current_design]
+}
+
 # ============================================================================
 # Port budgets
 # ============================================================================

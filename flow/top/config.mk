@@ -77,3 +77,43 @@ export PLACE_DENSITY = 0.55
 
 # Setup repair with ideal clocks, as in the partition
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/post_place.tcl
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# The partitions' clock pins carry their own tree's insertion delay in the
+# views (min and max clock tree path), which the tree builder balances.
+export CTS_SETUP_MARGIN = 0.3
+
+# clk reaches a spine tap and a hub tap over a buffered trunk of its own,
+# and each tap gets a tree over its region (pre_cts.tcl). Without sink
+# clustering, and with buffers every 200 um, the hub's registers came
+# within 0.5 ns (run record top_cts_8). pre_cts.tcl adds the tree's nets.
+export PRE_CTS_TCL      = $(TOP_DIR)/pre_cts.tcl
+export CLOCK_TRUNK_STEP = 250
+export CTS_ARGS         = -repair_clock_nets -distance_between_buffers 200 -balance_levels
+
+# post_cts.tcl balances the taps and hangs the SRAM clock pins on the tree
+# this far ahead of its median register
+export POST_CTS_TCL     = $(TOP_DIR)/post_cts.tcl
+export SRAM_CLOCK_LEAD  = 0.9
+
+# Buffering moves after the tree strung a chain of 16 single-fanout
+# rebuffer cells on one scheduler path (top_cts_6)
+export CTS_SETUP_MOVES = unbuffer,sizeup,swap,clone,split
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# Buffering moves at global routing strung rebuffer chains in the partition
+export SETUP_MOVE_SEQUENCE = unbuffer,sizeup,swap,clone,split
+export CAP_MARGIN          = 40
+export SLEW_MARGIN         = 20
+
+export PRE_GLOBAL_ROUTE_TCL  = $(TOP_DIR)/pre_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_DIR)/post_grt.tcl
+
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2

@@ -1,0 +1,153 @@
+# ============================================================================
+# post_cts.tcl : bfn_top SRAM clocks on the register tree, then repair
+# ============================================================================
+
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc $::env(SDC_SOURCE)
+estimate_parasitics -placement
+
+proc um {value} { return [ord::dbu_to_microns $value] }
+
+# Clock arrival at the registers of clk, slow corner
+proc register_arrivals {} {
+  set arrivals {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1 || [get_full_name [lindex $clocks 0]] ne "clk"} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne ""} {
+      lappend arrivals [list [get_full_name $pin] $arrival]
+    }
+  }
+  return $arrivals
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# ----------------------------------------------------------------------------
+# Tap balance
+# ----------------------------------------------------------------------------
+
+# Registers below each tap, from the tree that pre_cts.tcl set apart
+proc region_arrivals {block} {
+  set by_region [dict create spine {} hub {}]
+  set die_width [ord::dbu_to_microns [[$block getDieArea] xMax]]
+  foreach entry [register_arrivals] {
+    lassign $entry pin_name arrival
+    set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin_name]]]
+    lassign [$inst getLocation] x y
+    set region [expr {[ord::dbu_to_microns $x] < 2.0 * $die_width / 3.0 ? "spine" : "hub"}]
+    dict lappend by_region $region $arrival
+  }
+  return [list [mean [dict get $by_region spine]] [mean [dict get $by_region hub]]]
+}
+
+# The earlier tap gets buf_16 stages in front of it, beside it, one at a
+# time until the two means are within half a stage.
+set buffer [[ord::get_db] findMaster sg13g2_buf_16]
+set stages 0
+while {1} {
+  lassign [region_arrivals $block] spine_mean hub_mean
+  set difference [expr {$hub_mean - $spine_mean}]
+  set early [expr {$difference > 0 ? "spine" : "hub"}]
+  set tap [dict get $::clock_taps $early]
+  if {$stages > 0} {
+    set stage_delay [expr {abs($last_difference - $difference)}]
+    if {abs($difference) < $stage_delay / 2.0 || $stages >= 40} {
+      break
+    }
+  }
+  set feed [[$tap findITerm A] getNet]
+  set stage [odb::dbInst_create $block $buffer "clock_balance_$stages"]
+  lassign [$tap getLocation] x y
+  $stage setLocation $x $y
+  $stage setPlacementStatus PLACED
+  set net [odb::dbNet_create $block "clk_balance_$stages"]
+  $net setSigType CLOCK
+  [$stage findITerm A] connect $feed
+  [$stage findITerm X] connect $net
+  [$tap findITerm A] disconnect
+  [$tap findITerm A] connect $net
+  set last_difference $difference
+  incr stages
+  detailed_placement
+  estimate_parasitics -placement
+}
+utl::info FLW 978 [format "Taps balanced with %d stages: spine %.2f ns, hub %.2f ns" \
+  $stages $spine_mean $hub_mean]
+
+set arrivals {}
+foreach entry [register_arrivals] {
+  lappend arrivals [lindex $entry 1]
+}
+set arrivals [lsort -real $arrivals]
+set leaf_median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+utl::info FLW 974 [format "Clock arrival at %d registers of clk: %.2f to %.2f ns, median %.2f ns" \
+  [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] $leaf_median]
+
+# ----------------------------------------------------------------------------
+# SRAM clocks
+# ----------------------------------------------------------------------------
+
+# Each SRAM clock pin goes to the nearest tree buffer whose output is
+# SRAM_CLOCK_LEAD ahead of the median leaf, since the read data needs the
+# time and the address and write data have ns to spare.
+set lead $::env(SRAM_CLOCK_LEAD)
+set ::sram_clock_nets [dict create]
+foreach entry $::sram_clock_pins {
+  lassign $entry inst_name pin_name net_name
+  set inst  [$block findInst $inst_name]
+  set iterm [$inst findITerm $pin_name]
+  set root  [$block findNet $net_name]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+
+  set best ""
+  set best_distance 1e12
+  foreach candidate [$block getInsts] {
+    if {![string match clkbuf_* [$candidate getName]]} {
+      continue
+    }
+    set arrival [get_property [get_pins [$candidate getName]/X] arrival_max_rise]
+    if {$arrival eq "" || [get_full_name [lindex [get_property [get_pins [$candidate getName]/X] clocks] 0]] ne "clk"} {
+      continue
+    }
+    if {$arrival < $leaf_median - $lead - 0.15 || $arrival > $leaf_median - $lead + 0.15} {
+      continue
+    }
+    lassign [$candidate getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best $candidate
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 972 "No register tree buffer $lead ns ahead of the leaves for $inst_name/$pin_name."
+  }
+  # A buffer of its own beside each SRAM keeps the long wire off its clock
+  # pins' slew, and so off their hold time
+  if {![dict exists $::sram_clock_nets $inst_name]} {
+    set net [[$best findITerm X] getNet]
+    set local [odb::dbInst_create $block $buffer "sram_clock_buffer_[dict size $::sram_clock_nets]"]
+    $local setLocation [expr {$pin_x - [$buffer getWidth] / 2}] $pin_y
+    $local setPlacementStatus PLACED
+    set local_net [odb::dbNet_create $block "sram_clock_[dict size $::sram_clock_nets]"]
+    $local_net setSigType CLOCK
+    [$local findITerm A] connect $net
+    [$local findITerm X] connect $local_net
+    dict set ::sram_clock_nets $inst_name $local_net
+  }
+  $iterm connect [dict get $::sram_clock_nets $inst_name]
+  set net [[$best findITerm X] getNet]
+  utl::info FLW 973 [format "%s/%s on %s, %.0f um away, %.2f ns ahead of the median leaf" \
+    $inst_name $pin_name [$net getName] [um $best_distance] \
+    [expr {$leaf_median - [get_property [get_pins [$best getName]/X] arrival_max_rise]}]]
+}
+
+estimate_parasitics -placement
+source [file join [file dirname [info script]] .. common post_cts.tcl]

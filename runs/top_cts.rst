@@ -1,0 +1,94 @@
+.. ===========================================================================
+   top_cts.rst : clock tree of bfn_top
+   ===========================================================================
+
+###################################
+Clock tree of bfn_top
+###################################
+
+1 Stock tree
+============
+
+The top was synthesized again on the current RTL and placed on the
+partition views of pfb_final_13 (top_place_6, die 5,470.08 x 2,735.04 um,
+setup -0.058 ns with ideal clocks). The stock tree (sink clusters of 8,
+buffers every 100 um) then gave run top_cts_6::
+
+    [INFO CTS-0098] Clock net "clk_regs"
+    [INFO CTS-0102]  Path depth 25 - 26
+    worst slack max -0.50
+
+The registers of ``clk`` came 4.61 to 6.47 ns after the pin. The column
+pin registers at the west edge were the latest. Their leaf buffer at
+x = 92 um was fed from a branch at x = 3,286 um through 3.2 mm of wire and
+two repair buffers (``wire14279``, ``wire14278``, 1.2 ns). The H-tree is
+laid over the bounding box of the spine and hub, 5.3 x 1.4 mm, most of
+which is covered by partitions, so its branch points were pushed out of
+the partitions and the sinks of the 280 um spine were fed over detours.
+The post-tree repair also strung 16 single-fanout rebuffer cells on one
+scheduler path.
+
+2 Settings tried
+================
+
+The following table lists the runs on the same placement. Spread is the
+range of clock arrival over the 3,194 registers of ``clk`` at the slow
+corner, from the flow's placement parasitics.
+
+==========  ==============================================  =========  ===========  ===========
+Run         Tree                                            Setup ns   Hold buffers Spread ns
+==========  ==============================================  =========  ===========  ===========
+top_cts_6   stock, clusters of 8, 100 um                    -0.50      1,605        4.61-6.47
+top_cts_7   clusters of 8, 200 um, balanced levels          -0.50      1,503        4.47-6.23
+top_cts_7a  no clusters, 200 um, balanced levels            -0.59      1,285        3.82-5.55
+top_cts_7b  two cluster levels, 200 um                      -0.53      1,690        4.47-6.12
+top_cts_8   as 7a, SRAM clocks rehung, 1 ns slew repair     -0.63        920        3.73-4.87
+top_cts_9   own trunk, spine and hub taps, as 8 otherwise   +0.24        437        4.39-4.68
+==========  ==============================================  =========  ===========  ===========
+
+Runs 7a and 7b were variants in their own build folders. In top_cts_8 the
+worst path ran from a column pin register (4.86 ns) to a spine register
+(3.64 ns) over 6.4 ns of logic and wire, so the tree, not the logic, had
+to change.
+
+3 Fix
+=====
+
+flow/top/pre_cts.tcl splits ``clk`` at the pin into a spine tap and a hub
+tap, each at the middle of its sinks, moves every sink to its tap by
+location (east of two thirds of the die width is the hub), and feeds both
+taps from a trunk of ``sg13g2_buf_16`` every 250 um along the spine's
+centre line. The tree builder then gets only the taps' nets, the gated
+nets and the other two clocks. flow/top/post_cts.tcl adds buffer stages
+in front of the earlier tap until the mean arrivals of the two regions
+agree, and then hangs the SRAM clock pins on the tree buffer nearest each
+SRAM that is 0.8 ns ahead of the median register, since the corner-turn
+read path (5.75 ns clock to output at the slow corner) needs the time and
+its address and write data have several ns to spare. The top's SDC also
+repairs slews above 1 ns in the flow, as the partition's does, after a
+clock gate enable on the spine reached 1.35 ns.
+
+::
+
+    [INFO FLW-0975] Clock tap spine at (1859, 1366) um with 774 sinks
+    [INFO FLW-0975] Clock tap hub at (4510, 708) um with 2040 sinks
+    [INFO FLW-0976] Clock trunk: 20 buffers, every 250 um
+    [INFO FLW-0978] Taps balanced with 14 stages: spine 4.43 ns, hub 4.42 ns
+    [INFO FLW-0973] u_cto.u_ctout.u_mem/B_CLK on clknet_2_3_0_clk_hub, 389 um away, 0.75 ns ahead of the median leaf
+    worst slack max 0.24
+    worst slack min 0.05
+
+In top_cts_9 every module's registers lie within 0.3 ns of each other
+(4.39 to 4.68 ns), and the column pin registers within 0.08 ns (4.47 to
+4.55 ns). The clock gates' own pins come earlier by their subtrees, down
+to 3.53 ns. The partitions' clock pins are at 3.61 to 3.88 ns, and their
+views add 1.30 to 1.62 ns of their own tree.
+
+4 Open
+======
+
+The spine tap was 1.3 ns early before balancing, so 14 buffer stages sit
+in front of it. A trunk that enters the spine nearer its middle would need
+fewer. The SRAM clock wires run 390 to 740 um from their tree buffers and
+are not repaired by the tree builder. All figures here come from the
+flow's placement parasitics, not from sign-off.

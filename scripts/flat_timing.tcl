@@ -1,0 +1,303 @@
+# ============================================================================
+# flat_timing.tcl : slack of bfn_top with its partitions flattened
+# ============================================================================
+
+# sta -no_init -exit -threads 2 scripts/flat_timing.tcl, from the project's
+# root. FLAT_CORNER (slow, fast) and FLAT_MODE (func, mbist, shift) select
+# the session. FLAT_TOP_NETLIST, FLAT_TOP_SPEF, FLAT_PFB_NETLIST,
+# FLAT_PFB_SPEF and FLAT_SDC name the inputs, and FLAT_REPORT the full
+# report. FLAT_DEVELOP=1 lets the top run without its SPEF, and such a run
+# never passes.
+
+# Run one corner a session. With several corners loaded, the derived clock
+# latencies of one corner leak into the port budgets of the other.
+
+# ----------------------------------------------------------------------------
+# Settings
+# ----------------------------------------------------------------------------
+
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set top_results build/top/results/ihp-sg13g2/bfn_top/base
+set pfb_results build/pfb/results/ihp-sg13g2/bfn_pfb/base
+
+set corner      [setting FLAT_CORNER slow]
+set mode        [setting FLAT_MODE func]
+set top_netlist [setting FLAT_TOP_NETLIST $top_results/6_final.v]
+set top_spef    [setting FLAT_TOP_SPEF    $top_results/6_final.spef]
+set pfb_netlist [setting FLAT_PFB_NETLIST $pfb_results/6_final.v]
+set pfb_spef    [setting FLAT_PFB_SPEF    $pfb_results/6_final.spef]
+set report_file [setting FLAT_REPORT      build/flat_timing/${corner}_${mode}.rpt]
+set develop     [expr {[setting FLAT_DEVELOP 0] eq "1"}]
+set sdc_file    [setting FLAT_SDC flow/top/bfn_top.sdc]
+
+# A SPEF path may hold CORNER, for sign-off's extraction of each corner
+set spef_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
+set top_spef    [string map [list CORNER $spef_corner] $top_spef]
+set pfb_spef    [string map [list CORNER $spef_corner] $pfb_spef]
+
+set partitions {u_pfb0 u_pfb1 u_pfb2 u_pfb3}
+set srams {
+  RM_IHPSG13_1P_256x48_c2_bm_bist
+  RM_IHPSG13_1P_256x16_c2_bm_bist
+  RM_IHPSG13_2P_256x32_c2_bm_bist
+  RM_IHPSG13_1P_256x32_c2_bm_bist
+}
+
+# The SRAM views of the fast corner are characterized at -55 C, the
+# standard cells at -40 C. Both are the kit's fast corner at 1.32 V.
+set corner_views {
+  slow {slow_1p08V_125C slow_1p08V_125C}
+  fast {fast_1p32V_m40C fast_1p32V_m55C}
+}
+
+# ----------------------------------------------------------------------------
+# Failure reporting
+# ----------------------------------------------------------------------------
+
+set failures {}
+
+proc fail {message} {
+  lappend ::failures $message
+  puts "flat_timing: FAIL $message"
+}
+
+proc stop {message} {
+  puts "flat_timing: $message"
+  puts "FAIL $::corner $::mode: $message"
+  exit 1
+}
+
+proc ns {seconds} {
+  return [format %.3f [expr {1e9 * $seconds}]]
+}
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+
+if {![dict exists $corner_views $corner]} {
+  stop "unknown corner $corner"
+}
+if {$mode ni {func mbist shift}} {
+  stop "unknown mode $mode"
+}
+if {![info exists ::env(PDK_ROOT)]} {
+  stop "PDK_ROOT is not set"
+}
+
+lassign [dict get $corner_views $corner] stdcell_view sram_view
+set kit_libs  $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set liberties [list $kit_libs/sg13g2_stdcell/lib/sg13g2_stdcell_$stdcell_view.lib]
+foreach sram $srams {
+  lappend liberties $kit_libs/sg13g2_sram/lib/${sram}_$sram_view.lib
+}
+
+set inputs [concat $liberties [list $top_netlist $pfb_netlist $pfb_spef $sdc_file]]
+if {!$develop} {
+  lappend inputs $top_spef
+}
+foreach file $inputs {
+  if {![file readable $file]} {
+    stop "missing $file"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+foreach liberty $liberties {
+  read_liberty $liberty
+}
+read_verilog $pfb_netlist
+read_verilog $top_netlist
+
+# A missing module or cell must stop the run, so nothing is made a black box
+if {[catch {link_design -no_black_boxes bfn_top} linked] || !$linked} {
+  stop "bfn_top does not link, a module or cell is missing"
+}
+
+foreach partition $partitions {
+  set instance [sta::find_instance $partition]
+  if {$instance eq "NULL"} {
+    stop "no instance $partition in bfn_top"
+  }
+  if {[[$instance cell] name] ne "bfn_pfb" || [$instance is_leaf]} {
+    stop "$partition is not the bfn_pfb netlist"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+if {$develop && ![file readable $top_spef]} {
+  puts "flat_timing: development run, the top's nets have no parasitics"
+} elseif {![read_spef $top_spef]} {
+  stop "cannot read $top_spef"
+}
+foreach partition $partitions {
+  if {![read_spef -path $partition $pfb_spef]} {
+    stop "cannot read $pfb_spef for $partition"
+  }
+}
+
+# Drivers without parasitics, by level. The clock tree's dummy loads drive
+# no net and are listed too, so a driver counts only with a net.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set unannotated [dict create top 0 partition 0]
+set partial     0
+set section     ""
+foreach line [split $annotation "\n"] {
+  if {[regexp {^Found (\d+) (partially )?unannotated} $line -> count partly]} {
+    set section [expr {$partly eq "" ? "none" : "partial"}]
+    if {$section eq "partial"} {
+      set partial $count
+    }
+    continue
+  }
+  if {$section ne "none" || ![regexp {^ (\S.*)$} $line -> name]} continue
+  set pin [sta::find_pin $name]
+  if {$pin ne "NULL" && ![$pin is_top_level_port] && [$pin net] eq "NULL"} continue
+  dict incr unannotated [expr {[string match u_pfb?/* $name] ? "partition" : "top"}]
+}
+puts "flat_timing: drivers without parasitics: top [dict get $unannotated top],\
+  partitions [dict get $unannotated partition]; partly annotated $partial"
+dict for {level count} $unannotated {
+  if {$count && !($develop && $level eq "top")} {
+    fail "$count drivers of the $level without parasitics"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+# The port budgets of the SDC refer to the mean clock arrival, which is
+# measured on the propagated tree only when ::clock_tree_built is set.
+set ::SIGNOFF_MODE      $mode
+set ::clock_tree_built  1
+source $sdc_file
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Slack
+# ----------------------------------------------------------------------------
+
+# Partition ports by kind. The clock, the reset and the static test controls
+# are left out.
+set boundary_in   {}
+set boundary_out  {}
+set boundary_scan {}
+foreach partition $partitions {
+  foreach pin [get_pins $partition/*] {
+    set port [get_full_name $pin]
+    if {[regexp {/(clk|rst_n|scan_en|test_mode)$} $port]} continue
+    if {[regexp {/scan_(in|out)\[} $port]} {
+      lappend boundary_scan $pin
+    } elseif {[get_property $pin direction] eq "input"} {
+      lappend boundary_in $pin
+    } else {
+      lappend boundary_out $pin
+    }
+  }
+}
+set crossings [list "into a partition" $boundary_in "out of a partition" $boundary_out \
+                 "scan ports" $boundary_scan]
+
+set figures {}
+foreach side {max min} {
+  set check [expr {$side eq "max" ? "setup" : "hold"}]
+  set worst [sta::worst_slack_cmd $side]
+  set total [sta::total_negative_slack_cmd $side]
+  set count [sta::endpoint_violation_count $side]
+  dict set figures $check [list $worst $total $count]
+  puts [format "flat_timing: %-4s %-5s worst %8s ns  tns %10s ns  failing endpoints %6d" \
+          $corner $check [ns $worst] [ns $total] $count]
+
+  foreach {label through} $crossings {
+    set paths [find_timing_paths -path_delay $side -through $through \
+                 -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0]
+    set crossing 0
+    foreach path $paths {
+      if {[$path slack] < 0} {
+        incr crossing
+      }
+    }
+    set path [lindex [find_timing_paths -path_delay $side -through $through] 0]
+    if {$path eq ""} {
+      fail "$check: no path $label"
+      continue
+    }
+    puts [format "flat_timing: %-4s %-5s worst %8s ns  failing %5d  %-18s %s -> %s" \
+            $corner $check [ns [$path slack]] $crossing $label \
+            [get_full_name [[[$path path] start_path] pin]] [get_full_name [$path pin]]]
+  }
+
+  if {$worst < 0} {
+    fail "$check slack [ns $worst] ns at $count endpoints"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Unconstrained endpoints
+# ----------------------------------------------------------------------------
+
+set check_file [file rootname $report_file].unconstrained
+file mkdir [file dirname $report_file]
+check_setup -verbose -unconstrained_endpoints > $check_file
+set unconstrained 0
+set stream [open $check_file]
+while {[gets $stream line] >= 0} {
+  if {[regexp {There (?:is|are) (\d+) unconstrained endpoints?} $line -> found]} {
+    set unconstrained $found
+  }
+}
+close $stream
+puts "flat_timing: $corner unconstrained endpoints $unconstrained"
+if {$unconstrained > 0} {
+  fail "$unconstrained unconstrained endpoints (listed in $check_file)"
+}
+
+# ----------------------------------------------------------------------------
+# Report file
+# ----------------------------------------------------------------------------
+
+set figure_line {}
+foreach check {setup hold} {
+  lassign [dict get $figures $check] worst total count
+  lappend figure_line "$check [ns $worst] ns tns [ns $total] ns $count failing"
+}
+
+report_checks -path_delay max -group_path_count 10 -format end > $report_file
+report_checks -path_delay min -group_path_count 10 -format end >> $report_file
+report_checks -path_delay max -fields {slew capacitance fanout} -digits 3 >> $report_file
+report_checks -path_delay min -fields {slew capacitance fanout} -digits 3 >> $report_file
+foreach {label through} $crossings {
+  report_checks -path_delay max -through $through -fields {slew capacitance} -digits 3 >> $report_file
+  report_checks -path_delay min -through $through -fields {slew capacitance} -digits 3 >> $report_file
+}
+report_parasitic_annotation >> $report_file
+puts "flat_timing: report in $report_file"
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+
+if {$develop} {
+  fail "development run without the top's SPEF"
+}
+if {[llength $failures]} {
+  puts "FAIL $corner $mode: [join $figure_line {, }]"
+  exit 1
+}
+puts "PASS $corner $mode: [join $figure_line {, }]"
+exit 0
