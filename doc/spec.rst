@@ -421,6 +421,29 @@ first stage of a synchronizer. In test mode the reset synchronizers pass
 the reset pin directly. Clock gates are ``sg13g2_slgcp_1`` with the test
 enable on ``scan_en``.
 
+6.5 Clock trees
+---------------
+
+Inside the partition, the tree is built by the flow's tree builder with
+clusters of at most 8 sinks, the fanout limit of the cell library. The
+partition's views carry its insertion delay (1.30 to 1.62 ns at the slow
+corner), which the top's tree allows for.
+
+At the top, ``clk`` enters on the west edge at the spine and is split into
+two taps, one for the spine and one for the hub, each placed at the middle
+of its sinks. A trunk of ``sg13g2_buf_16`` every 250 um along the spine's
+centre line feeds both taps. The tree builder grows a tree under each tap
+over its own region, under every clock gate, and for ``fclk`` and ``tck``.
+The earlier tap is then delayed by buffer stages until the mean clock
+arrival of the two regions agrees. The partitions' clock pins are sinks of
+the spine tap.
+
+The SRAMs' clock pins are left out of the tree and are driven by a buffer
+beside each SRAM, fed from the tree buffer nearest it that is 0.9 ns ahead
+of the median register. The corner-turn read path (5.75 ns from clock to
+data at the slow corner) gains that time, and the SRAMs' address and write
+data have several ns to spare.
+
 7 Floorplan
 ===========
 
@@ -441,20 +464,20 @@ Metal5.
 
 The top outline is a 2:1 rectangle, derived from the partition's outline
 (top floorplan notes, section 1). The floorplan built on the partition of
-1,752.48 x 1,168.02 um is given in the following table (um, lower left to
+1,753.44 x 1,168.02 um is given in the following table (um, lower left to
 upper right).
 
 ==========  ==============================================  =======================
 Object      Place                                           Orientation
 ==========  ==============================================  =======================
-die         0, 0 to 5,467.20, 2,733.60
-keep-out    3,644.80, 1,822.40 to 5,467.20, 2,733.60        all layers to TopMetal2
-u_pfb0      60.00, 60.48 to 1,812.48, 1,228.50              R0
-u_pfb1      1,852.32, 60.48 to 3,604.80, 1,228.50           R0
-spine       0, 1,228.50 to 3,644.80, 1,504.44               top logic
-u_pfb2      60.00, 1,504.44 to 1,812.48, 2,672.46           MX
-u_pfb3      1,852.32, 1,504.44 to 3,604.80, 2,672.46        MX
-hub         3,644.80, 0 to 5,467.20, 1,822.40               top logic and SRAMs
+die         0, 0 to 5,470.08, 2,735.04
+keep-out    3,646.72, 1,823.36 to 5,470.08, 2,735.04        all layers to TopMetal2
+u_pfb0      60.00, 60.48 to 1,813.44, 1,228.50              R0
+u_pfb1      1,853.28, 60.48 to 3,606.72, 1,228.50           R0
+spine       0, 1,228.50 to 3,646.72, 1,504.44               top logic
+u_pfb2      60.00, 1,504.44 to 1,813.44, 2,672.46           MX
+u_pfb3      1,853.28, 1,504.44 to 3,606.72, 2,672.46        MX
+hub         3,646.72, 0 to 5,470.08, 1,823.36               top logic and SRAMs
 ==========  ==============================================  =======================
 
 The process monitor's keep-out takes one ninth of the die in the

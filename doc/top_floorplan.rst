@@ -31,16 +31,16 @@ partition views is given in the following table.
 ==========================  =====================================  ======================
 Quantity                    Derivation                             Value (um)
 ==========================  =====================================  ======================
-Partition w x h             LEF of ``bfn_pfb``                     1,752.48 x 1,168.02
+Partition w x h             LEF of ``bfn_pfb``                     1,753.44 x 1,168.02
 Die margin m                supply ring                            60
 Channel c                   between columns and at the hub         40
-Column step s               w + c, rounded down to whole sites     1,792.32
-Partitions' east edge       m + s + w                              3,604.80
-Hub west edge               east edge + c                          3,644.80
-Die width W                 1.5 x hub west edge                    5,467.20
-Die height H                W / 2                                  2,733.60
-Spine                       H - 2 (m + h)                          277.56
-Keep-out                    x from 2W/3, y from 2H/3               1,822.40 x 911.20
+Column step s               w + c, rounded down to whole sites     1,793.28
+Partitions' east edge       m + s + w                              3,606.72
+Hub west edge               east edge + c                          3,646.72
+Die width W                 1.5 x hub west edge                    5,470.08
+Die height H                W / 2                                  2,735.04
+Spine                       H - 2 (m + h)                          279.00
+Keep-out                    x from 2W/3, y from 2H/3               1,823.36 x 911.68
 ==========================  =====================================  ======================
 
 The core is snapped to whole rows of 3.78 um, which puts the south row at
@@ -73,17 +73,17 @@ following table (um). Partition p serves columns 2p and 2p+1.
 =======================  ===========================  ===========================  ======
 Object                   Lower left                   Upper right                  Orient
 =======================  ===========================  ===========================  ======
-die                      0, 0                         5,467.20, 2,733.60
-``u_pfb0``               60.00, 60.48                 1,812.48, 1,228.50           R0
-``u_pfb1``               1,852.80, 60.48              3,604.80, 1,228.50           R0
-``u_pfb2``               60.00, 1,504.44              1,812.48, 2,672.46           MX
-``u_pfb3``               1,852.80, 1,504.44           3,604.80, 2,672.46           MX
-spine                    60.00, 1,228.50              3,644.80, 1,504.44
-hub                      3,644.80, 60.48              5,407.68, 1,822.64
-keep-out                 3,644.80, 1,822.64           5,467.20, 2,733.60
-``u_cti.u_ctin.u_mem``   3,685.44, 60.48              4,388.27, 197.45             MX
-``u_tw.u_twid.u_mem``    4,991.04, 60.48              5,407.68, 179.26             MX
-``u_cto.u_ctout.u_mem``  4,704.48, 379.26             5,407.31, 516.23             R0
+die                      0, 0                         5,470.08, 2,735.04
+``u_pfb0``               60.00, 60.48                 1,813.44, 1,228.50           R0
+``u_pfb1``               1,853.28, 60.48              3,606.72, 1,228.50           R0
+``u_pfb2``               60.00, 1,504.44              1,813.44, 2,672.46           MX
+``u_pfb3``               1,853.28, 1,504.44           3,606.72, 2,672.46           MX
+spine                    60.00, 1,228.50              3,646.72, 1,504.44
+hub                      3,646.72, 60.48              5,410.08, 1,823.36
+keep-out                 3,646.72, 1,823.36           5,470.08, 2,735.04
+``u_cti.u_ctin.u_mem``   3,686.88, 60.48              4,389.71, 197.45             MX
+``u_tw.u_twid.u_mem``    4,993.44, 60.48              5,410.08, 179.26             MX
+``u_cto.u_ctout.u_mem``  4,706.88, 379.26             5,409.71, 516.23             R0
 =======================  ===========================  ===========================  ======
 
 The buses enter the hub from the spine at its west edge, so the SRAMs keep
@@ -158,10 +158,10 @@ as its power sources from flow/top/supply_taps.toml.
 ======  ==========================  ==========================  =======
 Tap     VDD                         VSS                         Landing
 ======  ==========================  ==========================  =======
-S1      1,366.98, 20.48             1,366.98, 45.48             ring
-S2      2,733.60, 20.48             2,733.60, 45.48             ring
-S3      4,100.94, 20.48             4,100.94, 45.48             ring
-N1      1,366.98, 2,712.46          1,366.98, 2,687.46          ring
+S1      1,367.52, 20.48             1,367.52, 45.48             ring
+S2      2,735.04, 20.48             2,735.04, 45.48             ring
+S3      4,102.56, 20.48             4,102.56, 45.48             ring
+N1      1,367.52, 2,712.46          1,367.52, 2,687.46          ring
 W1      20.00, 915.48               45.00, 885.48               strap
 W2      20.00, 1,815.48             45.00, 1,845.48             strap
 ======  ==========================  ==========================  =======

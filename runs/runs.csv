@@ -38,3 +38,14 @@ pfb_grt_12,bfn_pfb,5_1_grt,-0.210,-2.530,,0,,1160805,pfb_cts_11 again with CAP_M
 pfb_route_12,bfn_pfb,5_route,,,,,0,,20 min at 8 threads; two antenna rounds after the route; 0 router and 0 antenna violations
 pfb_final_12,bfn_pfb,6_final,0.325,0.000,0.007,,0,1160805,mode func on the flow's SPEF; hold 0.044 slow and 0.007 fast; views for the top from it at 06:01
 pfb_signoff_2,bfn_pfb,signoff,0.265,0.000,0.007,,0,1160805,whole sign-off on pfb_final_12: FAIL on a stale pending slack row and one SRAM address slew (0.652 ns against 0.595) at the slow corner; record open; DRC and LVS clean; gatesim passed
+pfb_grt_13,bfn_pfb,5_1_grt,-0.210,-3.200,0.050,0,,,pfb_cts_11 again with SLEW_MARGIN 20 after the SRAM address slew of pfb_signoff_2; 12 slew misses repaired with 31 buffers; 43 hold buffers
+pfb_route_13,bfn_pfb,5_route,,,,,0,,20 min at 8 threads; 0 router and 0 antenna violations
+pfb_final_13,bfn_pfb,6_final,0.330,0.000,,,0,1160950,mode flow on the flow's SPEF; the flow's report counts 8 antenna diodes as fanout on one FFT net (sign-off does not); views for the top from it at 07:52
+top_place_6,bfn_top,3_place,-0.058,-0.100,,,,,current top RTL synthesized again on the views of pfb_final_13; die 5470.08 x 2735.04; flow SDC with a 1 ns slew limit
+top_cts_6,bfn_top,4_cts,-0.500,-10.327,0.044,,,,stock tree (clusters of 8; 100 um); clk registers 4.61 to 6.47 ns; 1605 hold buffers; runs/top_cts.rst
+top_cts_7,bfn_top,4_cts,-0.500,-6.459,0.047,,,,clusters of 8; buffers every 200 um; balanced levels; clk registers 4.47 to 6.23 ns; 1503 hold buffers
+top_cts_8,bfn_top,4_cts,-0.627,-1.829,0.050,,,,no sink clusters; SRAM clocks rehung 0.8 ns ahead; clk registers 3.73 to 4.87 ns; 920 hold buffers
+top_cts_9,bfn_top,4_cts,0.240,0.000,0.050,,,,own trunk to a spine tap and a hub tap; 14 balancing stages; clk registers 4.39 to 4.68 ns; 437 hold buffers; global routing stopped in hold repair at SRAM inputs after 40 min
+top_cts_10,bfn_top,4_cts,0.240,0.000,0.050,,,,as top_cts_9 with a local buffer in front of each SRAM's clock pins (0.9 ns ahead); 438 hold buffers
+top_grt_10,bfn_top,5_1_grt,0.052,0.000,0.050,0,,,no overflow (Metal2 16% Metal3 21%); 114 slew buffers; 69 hold buffers at SRAM inputs; 229 port and 172 partition-output diodes; antennas repaired to 0
+pfb_signoff_3,bfn_pfb,signoff,0.269,0.000,0.008,,0,991121,"whole sign-off on pfb_final_13 with --record: SIGNOFF PASS; IR 0.038% of 0.4%; EM 17.1% of the bar (make em-pfb); 64 min at -j 4"

@@ -84,11 +84,28 @@ In top_cts_9 every module's registers lie within 0.3 ns of each other
 to 3.53 ns. The partitions' clock pins are at 3.61 to 3.88 ns, and their
 views add 1.30 to 1.62 ns of their own tree.
 
-4 Open
+4 Global routing
+================
+
+On top_cts_9, global routing stopped for 40 minutes in hold repair at the
+SRAM inputs (-0.56 ns at ``u_cto.u_ctout.u_mem/A_ADDR[6]`` with global
+routing parasitics). The SRAM clock pins hung straight on a tree net 400 to
+850 um away, and the slow clock edge over that wire raised the SRAMs' hold
+times. In top_cts_10 each SRAM gets a ``sg13g2_buf_16`` beside its clock
+pins, fed from a tree buffer 0.9 ns ahead of the median register. Global
+routing (top_grt_10) then found 96 hold misses, worst -0.33 ns, and
+repaired them with 69 buffers in 4 minutes::
+
+    [INFO RSZ-0032] Inserted 69 hold buffers.
+    [INFO FLW-0962] Antenna diodes: 229 at input pins, 172 at gates driven by partitions.
+
+There was no overflow (Metal2 16 %, Metal3 21 % of the resource), and the
+flow's setup slack at the end of the step was +0.052 ns.
+
+5 Open
 ======
 
 The spine tap was 1.3 ns early before balancing, so 14 buffer stages sit
 in front of it. A trunk that enters the spine nearer its middle would need
-fewer. The SRAM clock wires run 390 to 740 um from their tree buffers and
-are not repaired by the tree builder. All figures here come from the
-flow's placement parasitics, not from sign-off.
+fewer. All figures here come from the flow's parasitics, not from
+sign-off.

@@ -5,6 +5,10 @@
 include = ["signoff/bfn_top.limits.toml", "flow/top/supply_taps.toml"]
 design  = "$design"
 
+# Four partitions flat on a 5.5 x 2.7 mm die: the tools get four times
+# their usual time
+patience = 4
+
 [vars]
 design    = "designs/bfn_top.json"
 top_run   = "build/top/results/ihp-sg13g2/bfn_top/base"

@@ -116,4 +116,6 @@ export PRE_GLOBAL_ROUTE_TCL  = $(TOP_DIR)/pre_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_DIR)/post_grt.tcl
 
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+# Two rounds after detailed routing left one scan net over the Metal2 ratio
+# (run top_route_10), and each round costs only a minute here
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 4
