@@ -211,7 +211,8 @@ PFB_SIGNOFF = build/signoff/bfn_pfb
 TOP_SIGNOFF = build/signoff/bfn_top
 CHECKS      = build/checks
 
-.PHONY: four-state em-pfb em-top tm2-top channels-top flat-timing column-path
+.PHONY: four-state em-pfb em-top tm2-top channels-top flat-timing column-path scan-sim \
+        netlist-sim
 
 # Flat timing reads each level's netlist and extraction from its sign-off run
 flat-timing:
@@ -223,6 +224,16 @@ flat-timing:
 
 column-path:
 	python3 scripts/column_path.py
+
+# Gate-level runs of the full hierarchy: every scan chain, and the bench's
+# BIST and TAP runs
+scan-sim:
+	python3 scripts/scan_shift_sim.py --top $(TOP_RESULTS)/6_final.v \
+	  --partition $(PFB_RESULTS)/6_final.v --work $(CHECKS)/scan_sim
+
+netlist-sim:
+	python3 scripts/netlist_sim.py --top $(TOP_RESULTS)/6_final.v \
+	  --partition $(PFB_RESULTS)/6_final.v --work $(CHECKS)/netlist_sim --threads 2
 
 four-state:
 	scripts/four_state_sim.sh --out $(CHECKS)/four_state
@@ -250,8 +261,8 @@ channels-top:
 # fails at the end if one failed. The steps' exit status is kept in
 # $(CHECKS)/signoff.status.
 SIGNOFF_CORES ?= 8
-OWN_CHECKS     = check-floorplan-pfb four-state column-path flat-timing em-pfb em-top \
-                 tm2-top channels-top
+OWN_CHECKS     = check-floorplan-pfb four-state column-path flat-timing scan-sim netlist-sim \
+                 em-pfb em-top tm2-top channels-top
 
 .PHONY: signoff build-pfb build-top
 build-pfb:
