@@ -21,7 +21,7 @@ column rate. The block is built in IHP SG13G2 and runs at 138.24 MHz.
 The block is one top level, ``bfn_top``, holding four placements
 (``u_pfb0`` to ``u_pfb3``) of one hardened partition, ``bfn_pfb``. Partition
 p serves columns 2p and 2p+1 and beams 2p and 2p+1. Everything seen at the
-ports and registers is given in the interface specification (doc/interface.rst).
+ports and registers is given in the interface specification.
 
 The following table lists the main figures.
 
@@ -39,6 +39,10 @@ Beams                          8, one 8-point FFT per subband
 Throughput                     8 column samples in, 8 beam samples out, every 9 cycles
 SRAMs                          15 (3 per partition, 3 in the top)
 =============================  ====================================
+
+The RTL is frozen at commit 2422d2c (2026-12-25), on which both levels were
+routed and run through sign-off. A later change to rtl/ needs a reason from a report,
+a review or a failing test, named in its commit.
 
 2 Schedule
 ==========
@@ -307,7 +311,7 @@ slow corner, which the flow meets with delay cells at the macro pins.
 5.1 Table pages
 ---------------
 
-A configuration packet (doc/interface.rst, section 4) writes the shadow
+A configuration packet (interface specification, section 4) writes the shadow
 page of one table. Once its check word has passed, its swap is pending
 until the boundary of pin frame F + 2, where F is the pin frame of the
 check word. At boundary G the page swaps for the frames that each stage
@@ -376,7 +380,7 @@ Clock      Frequency     Period in SDC   Source
 
 Each reset is asserted asynchronously and released through a two-flop
 synchronizer in its own domain. The beam-lane FIFOs have their own reset
-scheme (doc/interface.rst, section 5). What each reset does alone is given
+scheme (interface specification, section 5). What each reset does alone is given
 in the interface specification.
 
 6.3 Crossings

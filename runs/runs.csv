@@ -49,3 +49,6 @@ top_cts_9,bfn_top,4_cts,0.240,0.000,0.050,,,,own trunk to a spine tap and a hub 
 top_cts_10,bfn_top,4_cts,0.240,0.000,0.050,,,,as top_cts_9 with a local buffer in front of each SRAM's clock pins (0.9 ns ahead); 438 hold buffers
 top_grt_10,bfn_top,5_1_grt,0.052,0.000,0.050,0,,,no overflow (Metal2 16% Metal3 21%); 114 slew buffers; 69 hold buffers at SRAM inputs; 229 port and 172 partition-output diodes; antennas repaired to 0
 pfb_signoff_3,bfn_pfb,signoff,0.269,0.000,0.008,,0,991121,"whole sign-off on pfb_final_13 with --record: SIGNOFF PASS; IR 0.038% of 0.4%; EM 17.1% of the bar (make em-pfb); 64 min at -j 4"
+top_route_10,bfn_top,5_route,,,,,0,,detailed routing 1 min at 8 threads; one scan net left over the Metal2 antenna ratio after two rounds; routed again with four rounds: 0 router and 0 antenna violations
+top_final_10,bfn_top,6_final,0.060,0.000,,,0,485985,flow report on its SPEF; partition GDS of pfb_final_13 merged
+top_signoff_1,bfn_top,signoff,-0.659,,-0.095,,0,485985,"whole sign-off on top_final_10 (extra DRC rules left out): FAIL; 18 checks only on stale open-item rows; real misses: setup -0.312 (twiddle) and -0.659 (scan_out in func), hold -0.095 at column pins, one SRAM pin slew and one SRAM output capacitance; DRC 0, LVS pass; IR 0.70% of 1.2%; 303.7 mW"

@@ -51,11 +51,17 @@ foreach net [$block getNets] {
             if {![$box isVia] && [$box getTechLayer] eq $layer} { emit $box }
         }
     }
+    # Signal routing ends on Metal5, so a signal path on TopMetal2 is
+    # reported as such and fails the check
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            if {![$shape isVia] && [$shape getTechLayer] eq $layer} {
-                puts $out "[$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
+        set decoder [odb::dbWireDecoder]
+        $decoder begin $wire
+        while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
+                                 $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]
+                && [$decoder getLayer] eq $layer} {
+                puts $out "signal [$net getName]"
             }
         }
     }
@@ -109,6 +115,10 @@ def read_odb(path):
             rotation, mirror = ORIENTS[fields[2]]
             box = kdb.Box(*(int(value) for value in fields[3:]))
             region.insert(box.transformed(kdb.Trans(rotation, mirror, x, y)))
+        elif fields and fields[0] == "signal":
+            sys.exit(f"check_tm2_spacing: FAIL, signal net {fields[1]} is routed on TopMetal2")
+        elif fields:
+            sys.exit(f"check_tm2_spacing: FAIL, unparsed line in the layout dump: {line}")
     return region, 1.0 / units
 
 

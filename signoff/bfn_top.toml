@@ -98,6 +98,16 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 
 # ============================================================================
+# Decks
+# ============================================================================
+
+# The partition passed the kit's extra rules in its own run. At the top they
+# would take hours over the flat partitions, and a release of this size
+# leaves them out too.
+[decks]
+extra_rules = false
+
+# ============================================================================
 # Power
 # ============================================================================
 

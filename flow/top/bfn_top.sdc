@@ -110,17 +110,6 @@ set_input_delay  {*}[at_mean_arrival fclk] -min 0.0                         $sca
 set_output_delay {*}[at_mean_arrival fclk] -max [expr {0.4 * $fclk_period}] $scan_fclk_out
 set_output_delay {*}[at_mean_arrival fclk] -min 0.0                         $scan_fclk_out
 
-# The flow runs shift paths at the functional periods, and the scan ports on
-# the east edge are up to a die width away from the ends of their chains.
-# The tester shifts at 50 ns, six periods of either clock and more, so the
-# flow gives the scan ports six cycles. Sign-off times them in shift mode.
-if {$mode eq "flow"} {
-    set_multicycle_path -setup 6 -from [get_ports {scan_in[*]}]
-    set_multicycle_path -hold  5 -from [get_ports {scan_in[*]}]
-    set_multicycle_path -setup 6 -to   [get_ports {scan_out[*]}]
-    set_multicycle_path -hold  5 -to   [get_ports {scan_out[*]}]
-}
-
 # ============================================================================
 # Asynchronous resets
 # ============================================================================

@@ -112,6 +112,12 @@ export SETUP_MOVE_SEQUENCE = unbuffer,sizeup,swap,clone,split
 export CAP_MARGIN          = 40
 export SLEW_MARGIN         = 20
 
+# Sign-off read setup 0.37 ns and hold 0.15 ns worse than the flow's final
+# report on the routed top (run top_signoff_1), so the repair at global
+# routing keeps that much margin.
+export SETUP_SLACK_MARGIN  = 0.35
+export HOLD_SLACK_MARGIN   = 0.15
+
 export PRE_GLOBAL_ROUTE_TCL  = $(TOP_DIR)/pre_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_DIR)/post_grt.tcl
 
