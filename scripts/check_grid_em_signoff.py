@@ -29,6 +29,14 @@ DERATE = 0.70          # share of the LEF's DC limit that may be used
 BALANCE = 0.02         # sources against power over supply voltage
 BUCKET = 20000         # spatial index cell, database units
 
+# The IR solver merges the nodes of one shape that lie within half a node
+# pitch of a node it keeps, the pitch being the smaller of 10 um and ten
+# routing pitches of the layer. A via's cut nodes can so end up on a node
+# just outside the via array, on the pad of a neighbouring via or the
+# centre of a macro pin.
+NODE_PITCH_UM = 10.0
+NODE_PITCH_TRACKS = 10
+
 COLUMNS = ["Node0 Layer", "Node0 X location", "Node0 Y location",
            "Node1 Layer", "Node1 X location", "Node1 Y location", "Current"]
 
@@ -45,6 +53,9 @@ if database is None:
 block = database.getChip().getBlock()
 out = open(sys.argv[2], "w")
 out.write(f"U {block.getDbUnitsPerMicron()} {block.getName()}\n")
+for layer in block.getTech().getLayers():
+    if layer.getRoutingLevel() != 0:
+        out.write(f"P {layer.getName()} {layer.getPitch()}\n")
 
 
 def placed(transform, box):
@@ -150,9 +161,18 @@ class Layout:
         self.vias = Shapes()
         self.via_list = []
         self.block_pins = collections.defaultdict(list)
+        self.pitches = {}
 
     def um(self, value):
         return value / self.units
+
+    def reach(self, layer):
+        """How far the solver can move a node on the layer when it merges."""
+        pitch = min(round(NODE_PITCH_UM * self.units), NODE_PITCH_TRACKS * max(1, self.pitches[layer]))
+        return pitch // 2
+
+    def on_metal(self, net, layer, x, y):
+        return bool(self.grid.at((net, layer), x, y) or self.pins.at((net, layer), x, y))
 
 
 def read_layout(odb_path, scratch):
@@ -174,6 +194,8 @@ def read_layout(odb_path, scratch):
         kind = fields[0]
         if kind == "U":
             layout.units, layout.name = int(fields[1]), fields[2]
+        elif kind == "P":
+            layout.pitches[fields[1]] = int(fields[2])
         elif kind == "N":
             layout.nets[fields[1]] = fields[2]
         elif kind == "W":
@@ -253,14 +275,30 @@ def cover(pieces, x0, y0, x1, y1):
     return width, kind, rect
 
 
+def gap(rect, point):
+    """Distance from the point to the rectangle along the worse axis."""
+    return max(rect[0] - point[0], point[0] - rect[2], rect[1] - point[1], point[1] - rect[3], 0)
+
+
 def via_candidates(layout, net, lower, upper, lower_point, upper_point):
     """Via arrays of the net between the two layers that hold the segment's
     lower or upper node, with how many of the two each holds and how far its
-    centre is from the middle of the segment."""
+    centre is from the middle of the segment. If none holds either, the
+    arrays that the solver's merging can have moved both nodes off, with
+    both nodes on metal of the net."""
     found = collections.Counter()
     for point in (lower_point, upper_point):
         for _, number in layout.vias.at((net, lower, upper), *point):
             found[number] += 1
+    if not found and all(layout.on_metal(net, layer, *point)
+                         for layer, point in ((lower, lower_point), (upper, upper_point))):
+        low_reach, high_reach = layout.reach(lower), layout.reach(upper)
+        margin = max(low_reach, high_reach)
+        box = (min(lower_point[0], upper_point[0]) - margin, min(lower_point[1], upper_point[1]) - margin,
+               max(lower_point[0], upper_point[0]) + margin, max(lower_point[1], upper_point[1]) + margin)
+        for rect, number in layout.vias.near((net, lower, upper), *box):
+            if gap(rect, lower_point) <= low_reach and gap(rect, upper_point) <= high_reach:
+                found[number] = 0
     middle_x = (lower_point[0] + upper_point[0]) / 2.0
     middle_y = (lower_point[1] + upper_point[1]) / 2.0
     ranked = []
@@ -275,7 +313,9 @@ def assign_vias(segments):
     """Via array of each via segment. The solver merges nodes closer than its
     node pitch, so a segment can run from the node of one array to the node
     of its neighbour. A segment with both nodes in one array takes it first,
-    the others then take the best array still free, or else the best."""
+    one with a single node in an array then takes the best array still free,
+    or else the best. A segment with neither node in an array takes the
+    nearest, because merging left no node of that array to compete for."""
     owner = {}
     taken = set()
     for number, ranked in enumerate(segments):
@@ -283,11 +323,14 @@ def assign_vias(segments):
             owner[number] = ranked[0][2]
             taken.add(ranked[0][2])
     for number, ranked in enumerate(segments):
-        if number in owner or not ranked:
+        if number in owner or not ranked or ranked[0][0] == 0:
             continue
         free = [item for item in ranked if item[2] not in taken]
         owner[number] = (free or ranked)[0][2]
         taken.add(owner[number])
+    for number, ranked in enumerate(segments):
+        if number not in owner and ranked:
+            owner[number] = ranked[0][2]
     return owner
 
 
@@ -452,6 +495,7 @@ def main():
         # in case the solver split it over several nodes
         wires = collections.defaultdict(dict)
         via_segments, via_currents = [], []
+        merged = []
         pins = {}
         pin_count = collections.Counter()
         unmapped = []
@@ -481,10 +525,13 @@ def main():
                 if (lower, upper) in cut_between:
                     ranked = via_candidates(layout, net, lower, upper, *points)
                 if ranked:
+                    if ranked[0][0] == 0:
+                        merged.append((len(via_segments), layer0, x0, y0, layer1, x1, y1))
                     via_segments.append(ranked)
                     via_currents.append(current)
                 else:
-                    unmapped.append((layer0, x0, y0, layer1, x1, y1, "no via array of the net holds either node"))
+                    unmapped.append((layer0, x0, y0, layer1, x1, y1, "no via array of the net holds either node "
+                                     "or lies within the solver's merging distance of both"))
                 continue
 
             segment = (x0, y0, x1, y1)
@@ -514,12 +561,14 @@ def main():
             for rect, (ratio, current, what, segment) in shapes.items():
                 judged[layer].append((ratio, current, what, f"segment {place(segment)} on {place(rect)}"))
         via_current = collections.defaultdict(float)
-        for segment, number in assign_vias(via_segments).items():
+        owner = assign_vias(via_segments)
+        for segment, number in owner.items():
             via_current[number] += via_currents[segment]
+        via_ratio = {}
         for number, current in via_current.items():
             _, cut_layer, cuts, name, rect = layout.via_list[number]
-            ratio = current * PEAK_FACTOR * 1e3 / (DERATE * limits[cut_layer] * cuts)
-            judged[cut_layer].append((ratio, current, f"{name}, {cuts} cuts", place(rect)))
+            via_ratio[number] = current * PEAK_FACTOR * 1e3 / (DERATE * limits[cut_layer] * cuts)
+            judged[cut_layer].append((via_ratio[number], current, f"{name}, {cuts} cuts", place(rect)))
         unused = sum(1 for number, via in enumerate(layout.via_list) if via[0] == net and number not in via_current)
 
         # Report
@@ -542,6 +591,16 @@ def main():
                   f"{current * PEAK_FACTOR * 1e3:.3f} mA, {what}, segment {place(segment)}")
         if unused:
             print(f"  {unused} via arrays of {net} carry no segment of the solution")
+        if merged:
+            print(f"  {len(merged)} via segments have both nodes merged off their via array "
+                  f"and are judged with it, largest:")
+            merged.sort(key=lambda item: via_currents[item[0]], reverse=True)
+            for segment, layer0, xa, ya, layer1, xb, yb in merged[:args.worst]:
+                number = owner[segment]
+                _, _, cuts, name, rect = layout.via_list[number]
+                print(f"    {layer0} ({layout.um(xa):.4f}, {layout.um(ya):.4f}) {layer1} "
+                      f"({layout.um(xb):.4f}, {layout.um(yb):.4f}) {via_currents[segment] * PEAK_FACTOR * 1e3:.4f} mA "
+                      f"in {name}, {cuts} cuts, {place(rect)}, array at {via_ratio[number]:.1%}")
         if unmapped:
             print(f"  {len(unmapped)} segments map to no shape, for example:")
             for layer0, xa, ya, layer1, xb, yb, why in unmapped[:5]:

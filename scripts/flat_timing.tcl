@@ -156,6 +156,7 @@ set annotation [sta::redirect_string_end]
 set unannotated [dict create top 0 partition 0]
 set partial     0
 set section     ""
+set listed      0
 foreach line [split $annotation "\n"] {
   if {[regexp {^Found (\d+) (partially )?unannotated} $line -> count partly]} {
     set section [expr {$partly eq "" ? "none" : "partial"}]
@@ -167,7 +168,15 @@ foreach line [split $annotation "\n"] {
   if {$section ne "none" || ![regexp {^ (\S.*)$} $line -> name]} continue
   set pin [sta::find_pin $name]
   if {$pin ne "NULL" && ![$pin is_top_level_port] && [$pin net] eq "NULL"} continue
+  # Unread SRAM outputs (the corner turns' port A data) drive nets with no
+  # load, which have no wire to extract
+  if {$pin ne "NULL" && ![$pin is_top_level_port]
+      && [llength [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction==input"]] == 0
+      && [llength [get_ports -quiet -of_objects [get_nets -of_objects [get_pins $name]]]] == 0} continue
   dict incr unannotated [expr {[string match u_pfb?/* $name] ? "partition" : "top"}]
+  if {[incr listed] <= 10} {
+    puts "flat_timing: no parasitics at $name"
+  }
 }
 puts "flat_timing: drivers without parasitics: top [dict get $unannotated top],\
   partitions [dict get $unannotated partition]; partly annotated $partial"
