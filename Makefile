@@ -170,6 +170,12 @@ route-top: $(TOP_RESULTS)/5_1_grt.odb
 final-top:
 	$(TOP_FLOW) do-finish do-gds
 
+# Timing repair on the routed top, then its report and GDS again
+.PHONY: eco-top
+eco-top:
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(TOP_FLOW) do-6_report do-gds
+
 # A hook script is no make prerequisite, so a changed hook needs the stage
 # and those after it cleaned.
 clean-floorplan-top:
@@ -271,7 +277,7 @@ build-pfb:
 
 build-top:
 	$(MAKE) NUM_CORES=$(SIGNOFF_CORES) synth-top floorplan-top place-top cts-top
-	$(MAKE) NUM_CORES=$(SIGNOFF_CORES) route-top final-top
+	$(MAKE) NUM_CORES=$(SIGNOFF_CORES) route-top final-top eco-top
 
 signoff:
 	mkdir -p $(CHECKS)

@@ -52,3 +52,8 @@ pfb_signoff_3,bfn_pfb,signoff,0.269,0.000,0.008,,0,991121,"whole sign-off on pfb
 top_route_10,bfn_top,5_route,,,,,0,,detailed routing 1 min at 8 threads; one scan net left over the Metal2 antenna ratio after two rounds; routed again with four rounds: 0 router and 0 antenna violations
 top_final_10,bfn_top,6_final,0.060,0.000,,,0,485985,flow report on its SPEF; partition GDS of pfb_final_13 merged
 top_signoff_1,bfn_top,signoff,-0.659,,-0.095,,0,485985,"whole sign-off on top_final_10 (extra DRC rules left out): FAIL; 18 checks only on stale open-item rows; real misses: setup -0.312 (twiddle) and -0.659 (scan_out in func), hold -0.095 at column pins, one SRAM pin slew and one SRAM output capacitance; DRC 0, LVS pass; IR 0.70% of 1.2%; 303.7 mW"
+top_cts_11,bfn_top,4_cts,0.130,0.000,0.150,,,,top_r2: synthesized and placed again without the scan ports' flow multicycle; hold margin 0.15; 1114 hold buffers
+top_grt_11,bfn_top,5_1_grt,0.182,0.000,0.150,0,,,setup margin 0.35 at global routing (-0.168 against it); 54 hold buffers in 12 min; second slew and capacitance repair after them
+top_final_11,bfn_top,6_final,-0.180,-0.180,,,0,,flow report on its SPEF; 0 router and 0 antenna violations
+top_signoff_2,bfn_top,signoff,-0.550,,-0.016,,0,498844,"whole run on top_final_11: FAIL; 26 passed; crossings (chain 10 ended on a synchronizer's first stage: the stitch's name pattern missed escaped brackets); clocks (leaf slew 179 ps at typical on a 1.2 mm spine leaf net); setup -0.550 at the twiddle rows; hold -0.016 at a partition scan input; SRAM pin slew; scan_out paths now pass; IR 0.70%; DRC 0; LVS pass"
+top_eco_3,bfn_top,6_final,0.330,0.000,,,0,,"flow/top/eco.tcl on top_final_11 (setup margin 0.3): flow +0.33 and no hold miss; sign-off timing only (--only slack,electrical,clocks): setup -0.075 at 1 endpoint, hold +0.063, two SRAM BIST enables at 1.07 ns slew against 1 ns, leaf clock slew as top_signoff_2"

@@ -23,7 +23,8 @@ set halo_min           5.0
 set pin_edge           north
 set scan_chains        2
 set top_signal_layer   Metal5
-set first_stage        {sync_q(\[0\]|_0_|\.0)}
+# Instance names keep the backslashes of escaped brackets (sync_q\[0\])
+set first_stage        {sync_q(\\?\[0\\?\]|_0_|\.0)}
 
 # instance pattern, allowed orientations, side of the pins
 set macro_targets {

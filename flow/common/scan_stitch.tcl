@@ -12,7 +12,8 @@ set dbu   [$block getDbUnitsPerMicron]
 
 set chain_count  $::env(SCAN_CHAINS)
 set strip_target [expr {40.0 * $dbu}]
-set first_stage  {sync_q(\[0\]|_0_|\.0)}
+# Instance names keep the backslashes of escaped brackets (sync_q\[0\])
+set first_stage  {sync_q(\\?\[0\\?\]|_0_|\.0)}
 
 # The net that a port drives or is driven by inside its port buffer
 proc inside_net {port_name} {

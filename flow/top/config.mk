@@ -99,6 +99,9 @@ export CTS_ARGS         = -repair_clock_nets -distance_between_buffers 200 -bala
 export POST_CTS_TCL     = $(TOP_DIR)/post_cts.tcl
 export SRAM_CLOCK_LEAD  = 0.9
 
+# A leaf net whose registers spread wider than this is split in post_cts.tcl
+export CLOCK_LEAF_SPAN  = 400
+
 # Buffering moves after the tree strung a chain of 16 single-fanout
 # rebuffer cells on one scheduler path (top_cts_6)
 export CTS_SETUP_MOVES = unbuffer,sizeup,swap,clone,split
@@ -125,3 +128,15 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT =
 # Two rounds after detailed routing left one scan net over the Metal2 ratio
 # (run top_route_10), and each round costs only a minute here
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 4
+
+# ============================================================================
+# ECO
+# ============================================================================
+
+# Repair on the routed database (eco.tcl). Sign-off read a path 0.4 ns
+# worse than the flow's own extraction after an ECO with 0.3 ns of margin,
+# and two SRAM BIST enables at 1.07 ns of slew against 1 ns (run top_eco_3),
+# so the ECO keeps these margins.
+export ECO_SETUP_MARGIN = 0.5
+export ECO_HOLD_MARGIN  = 0.1
+export ECO_SLEW_MARGIN  = 35

@@ -81,6 +81,66 @@ while {1} {
 utl::info FLW 978 [format "Taps balanced with %d stages: spine %.2f ns, hub %.2f ns" \
   $stages $spine_mean $hub_mean]
 
+# ----------------------------------------------------------------------------
+# Long leaf nets
+# ----------------------------------------------------------------------------
+
+# The spine's registers lie up to a millimetre apart on one leaf net, and
+# their clock pins saw 179 ps of slew at the typical corner against 150 ps
+# (run top_signoff_2). The half of such a net's registers farthest from its
+# driver gets a buffer of its own at their middle.
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set sinks  {}
+  set leaf   1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+      if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        set leaf 0
+      }
+    }
+  }
+  if {$driver eq "" || !$leaf || [llength $sinks] < 4} {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set placed {}
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    lappend placed [list $iterm $x $y [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+  }
+  set xs [lsort -integer [lmap entry $placed {lindex $entry 1}]]
+  if {[um [expr {[lindex $xs end] - [lindex $xs 0]}]] < $::env(CLOCK_LEAF_SPAN)} {
+    continue
+  }
+  set far [lrange [lsort -integer -index 3 $placed] [expr {[llength $placed] / 2}] end]
+  set far_x [expr {[tcl::mathop::+ {*}[lmap entry $far {lindex $entry 1}]] / [llength $far]}]
+  set far_y [expr {[tcl::mathop::+ {*}[lmap entry $far {lindex $entry 2}]] / [llength $far]}]
+  set stage [odb::dbInst_create $block $buffer "clock_leaf_split_$split"]
+  $stage setLocation [expr {$far_x - [$buffer getWidth] / 2}] $far_y
+  $stage setPlacementStatus PLACED
+  set far_net [odb::dbNet_create $block "clk_leaf_split_$split"]
+  $far_net setSigType CLOCK
+  [$stage findITerm A] connect $net
+  [$stage findITerm X] connect $far_net
+  foreach entry $far {
+    set iterm [lindex $entry 0]
+    $iterm disconnect
+    $iterm connect $far_net
+  }
+  incr split
+}
+detailed_placement
+estimate_parasitics -placement
+utl::info FLW 979 "Leaf nets over $::env(CLOCK_LEAF_SPAN) um split: $split"
+
 set arrivals {}
 foreach entry [register_arrivals] {
   lappend arrivals [lindex $entry 1]

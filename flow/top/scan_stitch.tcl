@@ -9,7 +9,8 @@ source [file join [file dirname [info script]] clock_domains.tcl]
 
 set block [ord::get_db_block]
 set ::strip_width [expr {40.0 * [$block getDbUnitsPerMicron]}]
-set ::first_stage {sync_q(\[0\]|_0_|\.0)}
+# Instance names keep the backslashes of escaped brackets (sync_q\[0\])
+set ::first_stage {sync_q(\\?\[0\\?\]|_0_|\.0)}
 
 # ============================================================================
 # Port nets

@@ -1,0 +1,88 @@
+# ============================================================================
+# eco.tcl : timing repair on the routed bfn_top
+# ============================================================================
+
+# Sign-off reads setup about 0.4 ns worse than the flow on the routed top
+# (run records top_signoff_1 and top_eco_3), mostly on long wires. This
+# stage repairs the routed database on its own extraction with margin to
+# spare and routes it again, which takes a few minutes at this size. It
+# reads 6_final and writes 6_1_fill, from which the stock steps write the
+# final report and the GDS again.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Timing on the routed wires
+# ----------------------------------------------------------------------------
+
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+puts "eco.tcl: before the repair"
+report_worst_slack -max
+report_worst_slack -min
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+remove_fillers
+set_dont_use $::env(DONT_USE_CELLS)
+
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) \
+  -sequence $::env(SETUP_MOVE_SEQUENCE) -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+detailed_placement
+check_placement -verbose
+global_connect
+
+puts "eco.tcl: after the repair, on the old wires"
+report_worst_slack -max
+report_worst_slack -min
+
+# ----------------------------------------------------------------------------
+# Routing again
+# ----------------------------------------------------------------------------
+
+# Every signal wire is routed again, since a resized cell moves its
+# neighbours' pins too. The supply grid is kept.
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+
+source $::env(FASTROUTE_TCL)
+foreach {layer adjustment} {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 30 -verbose
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt \
+  -or_seed $::env(OR_SEED) -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_args
+for {set round 0} {$round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+if {[check_antennas]} {
+  utl::error FLW 981 "Antenna violations remain after the ECO's routing."
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
