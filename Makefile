@@ -13,6 +13,12 @@ help:
 	@echo "                   grt-pfb route-pfb final-pfb views-pfb"
 	@echo "                   timing-pfb check-floorplan-pfb check-placed-pfb"
 	@echo "                   early-pfb clean-pfb clean-route-pfb"
+	@echo "top bfn_top:       synth-top floorplan-top place-top cts-top grt-top"
+	@echo "                   route-top final-top eco-top views-top timing-top early-top"
+	@echo "own checks:        four-state column-path flat-timing scan-sim netlist-sim"
+	@echo "                   em-pfb em-top tm2-top channels-top"
+	@echo "whole design:      signoff (both levels to GDS, sign-off, own checks)"
+	@echo "CI:                ci"
 	@echo "threads:           NUM_CORES=$(NUM_CORES)"
 
 # ============================================================================
@@ -170,6 +176,14 @@ route-top: $(TOP_RESULTS)/5_1_grt.odb
 final-top:
 	$(TOP_FLOW) do-finish do-gds
 
+# Hand-off abstract and Liberty of the top, one corner a session (with
+# several loaded, the fast view gets the slow corner's delays)
+.PHONY: views-top
+views-top:
+	$(TOP_FLOW) do-generate_abstract CORNERS=slow
+	$(TOP_FLOW) do-generate_abstract CORNERS=typ
+	$(TOP_FLOW) do-generate_abstract CORNERS=fast
+
 # Timing repair on the routed top, then its report and GDS again
 .PHONY: eco-top
 eco-top:
@@ -277,7 +291,7 @@ build-pfb:
 
 build-top:
 	$(MAKE) NUM_CORES=$(SIGNOFF_CORES) synth-top floorplan-top place-top cts-top
-	$(MAKE) NUM_CORES=$(SIGNOFF_CORES) route-top final-top eco-top
+	$(MAKE) NUM_CORES=$(SIGNOFF_CORES) route-top final-top eco-top views-top
 
 signoff:
 	mkdir -p $(CHECKS)

@@ -57,3 +57,7 @@ top_grt_11,bfn_top,5_1_grt,0.182,0.000,0.150,0,,,setup margin 0.35 at global rou
 top_final_11,bfn_top,6_final,-0.180,-0.180,,,0,,flow report on its SPEF; 0 router and 0 antenna violations
 top_signoff_2,bfn_top,signoff,-0.550,,-0.016,,0,498844,"whole run on top_final_11: FAIL; 26 passed; crossings (chain 10 ended on a synchronizer's first stage: the stitch's name pattern missed escaped brackets); clocks (leaf slew 179 ps at typical on a 1.2 mm spine leaf net); setup -0.550 at the twiddle rows; hold -0.016 at a partition scan input; SRAM pin slew; scan_out paths now pass; IR 0.70%; DRC 0; LVS pass"
 top_eco_3,bfn_top,6_final,0.330,0.000,,,0,,"flow/top/eco.tcl on top_final_11 (setup margin 0.3): flow +0.33 and no hold miss; sign-off timing only (--only slack,electrical,clocks): setup -0.075 at 1 endpoint, hold +0.063, two SRAM BIST enables at 1.07 ns slew against 1 ns, leaf clock slew as top_signoff_2"
+top_cts_12,bfn_top,4_cts,0.140,0.000,0.150,,,,top_r4: placed again with the fixed chain-end pattern (chain 10 ends on u_ofifo.u_rd_rst_sync.sync_q[1]); 6 leaf nets over 400 um split; 970 hold buffers
+top_grt_12,bfn_top,5_1_grt,0.190,0.000,0.150,0,,,184 hold buffers; no overflow
+top_eco_4,bfn_top,6_final,0.530,0.000,,,0,,"eco.tcl (setup margin 0.5) on top_final_12 (flow +0.48, hold -0.03): flow +0.53, no hold miss"
+top_signoff_3,bfn_top,signoff,0.322,,0.067,,0,496748,"whole run on top_eco_4: FAIL on a stale open-item row for slack, which passed (+0.322 setup, +0.067 hold); open: SRAM BIST address slew 2.16 ns against 0.595 (setup repair removed its buffer after the slew repair); crossings, clocks (133.7 ps), DRC, LVS, levels pass; IR 0.70%; 303.1 mW"

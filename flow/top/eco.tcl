@@ -35,6 +35,42 @@ set_dont_use $::env(DONT_USE_CELLS)
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) \
   -sequence $::env(SETUP_MOVE_SEQUENCE) -repair_tns 100 -verbose
+
+# Setup repair removes buffers too, and left an SRAM BIST address at 2.2 ns
+# of slew (run top_signoff_3), so slew is repaired again after it.
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+
+# A weak buffer kept driving two SRAM BIST address pins at 1.9 ns of slew
+# through both repairs (run top_eco_5), so the drivers of pins still over
+# their slew limit are sized up to sg13g2_buf_8.
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set violators [sta::redirect_string_end]
+set strong [[ord::get_db] findMaster sg13g2_buf_8]
+set sized 0
+foreach line [split $violators "\n"] {
+  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+    continue
+  }
+  set pin [sta::find_pin $pin_name]
+  if {$pin eq "NULL"} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL"} {
+    continue
+  }
+  set net [$iterm getNet]
+  foreach iterm [$net getITerms] {
+    set driver [$iterm getInst]
+    if {[$iterm isOutputSignal] && [regexp {^sg13g2_buf_[124]$} [[$driver getMaster] getName]]} {
+      $driver swapMaster $strong
+      incr sized
+    }
+  }
+}
+utl::info FLW 982 "Drivers sized up for slew: $sized"
+
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
 detailed_placement
