@@ -17,7 +17,7 @@ help:
 	@echo "                   route-top final-top eco-top views-top timing-top early-top"
 	@echo "own checks:        four-state column-path flat-timing scan-sim netlist-sim"
 	@echo "                   em-pfb em-top tm2-top channels-top"
-	@echo "whole design:      signoff (both levels to GDS, sign-off, own checks)"
+	@echo "whole design:      signoff (both levels to GDS, sign-off, own checks), handoff"
 	@echo "CI:                ci"
 	@echo "threads:           NUM_CORES=$(NUM_CORES)"
 
@@ -309,6 +309,30 @@ signoff:
 	done
 	cat $(CHECKS)/signoff.status
 	! grep -qv ' 0$$' $(CHECKS)/signoff.status
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+# Copies of the views that make signoff built, with the extraction of each
+# level's sign-off run
+HANDOFF = build/handoff
+
+.PHONY: handoff
+handoff:
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/bfn_top.gds
+	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/bfn_top.v
+	cp $(TOP_RESULTS)/bfn_top.lef $(TOP_RESULTS)/bfn_top_slow.lib \
+	  $(TOP_RESULTS)/bfn_top_typ.lib $(TOP_RESULTS)/bfn_top_fast.lib $(HANDOFF)/
+	cp $(PFB_VIEW_DIR)/bfn_pfb.gds $(PFB_VIEW_DIR)/bfn_pfb.lef $(PFB_VIEW_DIR)/bfn_pfb_*.lib $(HANDOFF)/
+	cp $(PFB_RESULTS)/6_final.v $(HANDOFF)/bfn_pfb.v
+	for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	  cp $(TOP_SIGNOFF)/parasitics/$$corner.spef $(HANDOFF)/bfn_top_$${corner%%_*}.spef; \
+	  cp $(PFB_SIGNOFF)/parasitics/$$corner.spef $(HANDOFF)/bfn_pfb_$${corner%%_*}.spef; \
+	done
+	ls -l $(HANDOFF)
 
 # ============================================================================
 # Continuous integration

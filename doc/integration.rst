@@ -11,8 +11,10 @@ jijiga-bfn integration notes
 ================
 
 The block is delivered as the views listed in the following table. They
-are built by ``make handoff`` from a clean checkout and are not kept in the
-repository.
+are built by ``make signoff`` from a clean checkout, gathered by ``make
+handoff`` and not kept in the repository. The top's Liberty views are
+written from the flow's constraints, whose driving cell on the clock
+inputs adds its delay to every arc.
 
 ================  ======================================  =============================
 View              File                                    Level

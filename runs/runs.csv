@@ -61,3 +61,6 @@ top_cts_12,bfn_top,4_cts,0.140,0.000,0.150,,,,top_r4: placed again with the fixe
 top_grt_12,bfn_top,5_1_grt,0.190,0.000,0.150,0,,,184 hold buffers; no overflow
 top_eco_4,bfn_top,6_final,0.530,0.000,,,0,,"eco.tcl (setup margin 0.5) on top_final_12 (flow +0.48, hold -0.03): flow +0.53, no hold miss"
 top_signoff_3,bfn_top,signoff,0.322,,0.067,,0,496748,"whole run on top_eco_4: FAIL on a stale open-item row for slack, which passed (+0.322 setup, +0.067 hold); open: SRAM BIST address slew 2.16 ns against 0.595 (setup repair removed its buffer after the slew repair); crossings, clocks (133.7 ps), DRC, LVS, levels pass; IR 0.70%; 303.1 mW"
+top_eco_5,bfn_top,6_final,0.530,0.000,,,0,,"eco.tcl with a second slew repair after setup repair: flow +0.53; the SRAM BIST address still at 1.94 ns slew (a wire buffer legalized 250 um away); its sign-off run (top_signoff_4) was stopped"
+top_eco_6,bfn_top,6_final,0.580,0.000,,,0,497757,"eco.tcl with slew repair on the placement estimate after legalizing: flow +0.58, no hold miss, BIST address slew repaired"
+top_signoff_5,bfn_top,signoff,0.366,,0.058,,0,497757,"whole run with --record on top_eco_6: FAIL on clocks only (clock pin slew 155.8 ps at typical against 150 ps at 3 registers whose leaf buffer stands 700 to 940 um away); 29 checks pass incl. DRC, LVS, slack, electrical, crossings, levels; IR 0.70%; EM 51.6% of the bar; 303.1 mW"

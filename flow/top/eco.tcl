@@ -32,6 +32,66 @@ report_worst_slack -min
 remove_fillers
 set_dont_use $::env(DONT_USE_CELLS)
 
+# ----------------------------------------------------------------------------
+# Far leaf sinks
+# ----------------------------------------------------------------------------
+
+# A leaf buffer of the spine stood 700 to 940 um from its six registers,
+# whose clock pins then saw 156 ps of slew at the typical corner against
+# 150 ps (run top_signoff_5). The registers of a leaf net farther than
+# ECO_CLOCK_REACH from its driver get a buffer of their own at their middle.
+set buffer [[ord::get_db] findMaster sg13g2_buf_16]
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set far    {}
+  set leaf   1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      set leaf 0
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {[ord::dbu_to_microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]] > $::env(ECO_CLOCK_REACH)} {
+      lappend far [list $iterm $x $y]
+    }
+  }
+  if {!$leaf || [llength $far] == 0} {
+    continue
+  }
+  set far_x [expr {[tcl::mathop::+ {*}[lmap entry $far {lindex $entry 1}]] / [llength $far]}]
+  set far_y [expr {[tcl::mathop::+ {*}[lmap entry $far {lindex $entry 2}]] / [llength $far]}]
+  set stage [odb::dbInst_create $block $buffer "clock_leaf_reach_$split"]
+  $stage setLocation [expr {$far_x - [$buffer getWidth] / 2}] $far_y
+  $stage setPlacementStatus PLACED
+  set far_net [odb::dbNet_create $block "clk_leaf_reach_$split"]
+  $far_net setSigType CLOCK
+  [$stage findITerm A] connect $net
+  [$stage findITerm X] connect $far_net
+  foreach entry $far {
+    set iterm [lindex $entry 0]
+    $iterm disconnect
+    $iterm connect $far_net
+  }
+  incr split
+}
+detailed_placement
+utl::info FLW 983 "Leaf nets with registers over $::env(ECO_CLOCK_REACH) um from their driver: $split"
+
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) \
   -sequence $::env(SETUP_MOVE_SEQUENCE) -repair_tns 100 -verbose
@@ -39,10 +99,16 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) \
 # Setup repair removes buffers too, and left an SRAM BIST address at 2.2 ns
 # of slew (run top_signoff_3), so slew is repaired again after it.
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
-# A weak buffer kept driving two SRAM BIST address pins at 1.9 ns of slew
-# through both repairs (run top_eco_5), so the drivers of pins still over
-# their slew limit are sized up to sg13g2_buf_8.
+detailed_placement
+
+# Legalizing moved a wire buffer 250 um from the two SRAM BIST address pins
+# that it drives, which then saw 1.9 ns of slew (run top_eco_5). Slew is
+# repaired once more on the placement's own estimate, and the drivers of
+# pins still over their limit are sized up to sg13g2_buf_8.
+estimate_parasitics -placement
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 sta::redirect_string_begin
 report_check_types -max_slew -violators
 set violators [sta::redirect_string_end]
@@ -71,13 +137,11 @@ foreach line [split $violators "\n"] {
 }
 utl::info FLW 982 "Drivers sized up for slew: $sized"
 
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-
 detailed_placement
 check_placement -verbose
 global_connect
 
-puts "eco.tcl: after the repair, on the old wires"
+puts "eco.tcl: after the repair, placement estimate"
 report_worst_slack -max
 report_worst_slack -min
 

@@ -1,0 +1,58 @@
+.. ===========================================================================
+   top_eco.rst : timing repair on the routed bfn_top
+   ===========================================================================
+
+###################################
+ECO stage of bfn_top
+###################################
+
+1 Cause
+=======
+
+On the routed top, sign-off read setup about 0.37 ns and hold about
+0.15 ns worse than the flow's own final report (top_signoff_1: flow
++0.06 ns, sign-off -0.312 ns at the twiddle rows). Larger margins at
+global routing (top_r2: 0.35 ns setup, 0.15 ns hold) still ended at
+-0.18 ns in the flow after detailed routing and -0.550 ns at sign-off
+(top_signoff_2), on the same path from the twiddle multiply to the rows of
+``u_tw.g_part[0]``, which crosses the hub through three wire buffers.
+
+2 Stage
+=======
+
+flow/top/eco.tcl (``make eco-top``) reads the final database with the
+flow's own extraction for both corners, removes the fillers, repairs slew
+and capacitance, setup with ECO_SETUP_MARGIN and hold with ECO_HOLD_MARGIN,
+legalizes, routes every signal net again (about five minutes at this
+size), repairs antennas and places the fillers. The stock steps then write
+the final report and the GDS again.
+
+3 Runs
+======
+
+The following table gives the slack of each run, from the flow's own
+extraction and from sign-off.
+
+==========  =======================  ============  ============  ======================================
+Run         Database, margin         Flow setup    Sign-off      Sign-off misses
+==========  =======================  ============  ============  ======================================
+top_eco_3   top_final_11, 0.3 ns     +0.33 ns      -0.075 ns     1 setup endpoint; two SRAM BIST
+                                                                 enables at 1.07 ns slew
+top_eco_4   top_final_12, 0.5 ns     +0.53 ns      +0.322 ns     one SRAM BIST address at 2.16 ns slew
+                                                                 (hold +0.067 ns)
+top_eco_5   top_final_12, 0.5 ns     +0.53 ns      stopped       same slew, 1.94 ns in the flow report
+top_eco_6   top_final_12, 0.5 ns     +0.58 ns      +0.366 ns     clock pin slew 155.8 ps against 150 ps
+                                                                 at 3 registers (hold +0.058 ns)
+==========  =======================  ============  ============  ======================================
+
+In top_eco_4 the setup repair removed a buffer after the first slew
+repair, so the stage repairs slew again after setup. In top_eco_5 that did
+not help: legalizing had moved a wire buffer ``sg13g2_buf_1`` 250 um away
+from the two BIST address pins that it drives, after the repairs. The
+stage now repairs slew once more on the placement's estimate after
+legalizing, and sizes up the drivers of pins still over their limit, before
+it routes again (top_eco_6). That run passed every check of sign-off but
+the clock pin slew at typical: three registers of the spine hang on a leaf
+buffer 700 to 940 um away. The stage now gives the registers of a leaf net
+that lie farther than 400 um from its driver a buffer of their own before
+the repairs (top_eco_7).

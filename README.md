@@ -8,39 +8,48 @@ removes beam squint with a per-beam, per-subband twiddle, and rebuilds each
 beam with a polyphase synthesis bank. The top level `bfn_top` holds four
 placements of the hardened partition `bfn_pfb` and 15 SRAMs in all.
 
-![placed top level, run top_place_4](runs/top_place.png)
+![routed top level, run top_eco_6](runs/top_final.png)
 
-The design is **not signed off**. Both levels are placed, and the partition
-has been routed to GDS and run through the whole sign-off once, with DRC
-and LVS clean. The top has not been routed yet. The open items are listed
-in `signoff/pending`.
+The design is **not signed off**. The partition `bfn_pfb` gives SIGNOFF
+PASS (run pfb_signoff_3). The top `bfn_top` is routed to GDS with its ECO
+stage and passes 29 of the command's checks, DRC, LVS, timing in every
+mode and corner, IR drop and electrical rules among them. Its one miss is
+the clock pin slew at the typical corner, 155.8 ps against 150 ps at three
+registers (run top_signoff_5). The open items are listed in
+`signoff/pending`. The RTL is frozen at commit 2422d2c.
 
 ## Targets and results
 
 The targets of the specification are compared with the latest results in
 the following table. Each figure names the run that made it (`runs/`).
-Power, IR drop and current density rest on an estimated peak power and
-the SRAMs' datasheet figures, so they are estimates.
+Power and IR drop come from sign-off's own analysis of the workload run at
+the slow corner, with the kit's SRAM Liberty views.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Throughput | 8 beam samples every 9 cycles | 9.00 cycles per beam set | bench `workload` |
-| Setup, slow corner, 7.233 ns | slack >= 0 | partition +0.007 ns placed, +0.325 ns routed (flow), +0.265 ns at sign-off; top +0.002 ns placed | `pfb_place_6`, `pfb_final_12`, `pfb_signoff_2`, `top_place_5` |
-| Setup, sign-off timing of the routed partition | slack >= 0 | -0.30 ns before the clock-gate enable fix; +0.265 ns on the current RTL, hold +0.007 ns; one SRAM address slew open | `pfb_signoff_1`, `pfb_signoff_2` |
-| Hold, slow and fast, 0.05 ns uncertainty | slack >= 0 | partition +0.076 ns slow, +0.007 ns fast | `pfb_signoff_1` |
-| Partition outline | 3:2 at 53% | 1,752.48 x 1,168.02 um, 52.1% placed | `pfb_place_5` |
-| Top outline | 2:1, keep-out one ninth in the north-east | 5,467.20 x 2,733.60 um | `top_place_5` |
-| Plain channels | at most 40 um | 39.84 um | `top_place_5` |
-| Column pin to partition | 4 cycles | 4 by construction; impulse run passes | bench `impulse` |
-| Static IR drop at peak | top 1.2%, partition 0.4% | top 1.13% (est. 550 mW); partition 0.037% | `top_place_5`, `pfb_signoff_1` |
-| Grid current at 1.25 x peak | under 70% of the DC limit | pass; worst 94.6% of the 70% bar on one SRAM Metal4 bar (est.) | `top_place_5` |
-| Partition DRC and LVS | clean | 0 DRC, LVS pass | `pfb_signoff_1` |
-| Memory BIST on 15 SRAMs | passes on the final netlist | passes in the RTL bench; netlist not yet simulated | bench `bist` |
-| Coverage | 90% lines and branches | 98.4% lines, 96.0% branches | bench, `signoff` |
-| Mutants | 26 of 30, 14 of 20 control | 26 of 30, 16 of 20 | bench, `signoff` |
-| Cells, partition | 17,000 planned, 34,000 ceiling | 35,524 | `pfb_place_5` synthesis |
-| Cells, top logic | 12,000 planned, 24,000 ceiling | 18,093 | `top_place_4` synthesis |
-| Sign-off | SIGNOFF PASS at every level | not reached; open items in `signoff/pending` | |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `pfb_signoff_3` |
+| Sign-off, top | SIGNOFF PASS | FAIL on clock pin slew only, 29 checks pass | `top_signoff_5` |
+| Setup, slow corner, 7.233 ns, every mode | slack >= 0 | partition +0.269 ns, top +0.366 ns | `pfb_signoff_3`, `top_signoff_5` |
+| Hold, slow and fast corners | slack >= 0 | partition +0.008 ns, top +0.058 ns | `pfb_signoff_3`, `top_signoff_5` |
+| Flat timing across the hierarchy | slack >= 0 | FAIL: setup -0.017 ns at 4 MAC endpoints inside the partitions and hold -0.062 ns at scan_out[9] (slow corner); 5 unconstrained endpoints in shift mode | `make flat-timing` on `top_signoff_5` |
+| Clock pin slew, typical | at most 150 ps | partition 77.7 ps, top 155.8 ps (3 pins over) | `pfb_signoff_3`, `top_signoff_5` |
+| Partition outline | 3:2 at 53% | 1,753.44 x 1,168.02 um, 3:2; floorplan check passes | `pfb_place_10` |
+| Top outline | 2:1, keep-out one ninth in the north-east | 5,470.08 x 2,735.04 um | `top_place_6` |
+| Plain channels | at most 40 um | 39.84 um | `make channels-top` on `top_eco_6` |
+| Column pin to partition | 4 cycles | 4 flops on every path, 208 pins to 192 register bits | `make column-path` on `top_eco_6` |
+| Static IR drop at peak | top 1.2%, partition 0.4% | top 0.70% (VDD), 0.65% (VSS); partition 0.038% | `top_signoff_5`, `pfb_signoff_3` |
+| Grid current at 1.25 x peak | under 70% of the DC limit | top 51.6% of the bar (tap S3), partition 17.1% (Metal1 rail) | `make em-top`, `make em-pfb` |
+| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | passes | `make tm2-top` on `top_eco_6` |
+| Peak power (workload) | | 303.1 mW, 58.66 mW per partition | `top_signoff_5`, `pfb_signoff_3` |
+| DRC, LVS, antennas | clean | clean at both levels (the top without the kit's extra rules, which the partition passes) | `pfb_signoff_3`, `top_signoff_5` |
+| Scan shift, 11 chains | every chain shifts | 36,450 scan flops, 4,273-cycle shift matches | `make scan-sim` on `top_eco_6` |
+| Memory BIST on 15 SRAMs, TAP | passes on the final netlist | bist and tap runs pass on the final netlists | `make netlist-sim` on `top_eco_6` |
+| No control output unknown after reset | four-state simulation | 0 unknown values in 130,194 samples | `make four-state` |
+| Coverage | 90% lines and branches | top 98.2% lines, 95.9% branches; partition 97.6%, 96.9% | `top_signoff_5`, `pfb_signoff_3` |
+| Mutants | the limits' bars | 26 of 30 all, 17 of 20 control at each level; survivors in `runs/mutants.rst` | `top_signoff_5`, `pfb_signoff_3` |
+| Cells, partition | 17,000 planned, 34,000 ceiling | 35,524 logic cells (over the ceiling; the size check passes) | `pfb_place_10` |
+| Cells, top logic | 12,000 planned, 24,000 ceiling | 18,112 | `top_signoff_5` |
 
 ## Use
 
@@ -49,9 +58,23 @@ The test command, which CI runs, is
     make ci
 
 It runs the model's self-test, regenerates the bench vectors and compares
-them, runs the bench, coverage and mutants through `signoff`, takes the
-partition through global placement with its floorplan and placed-design
-checks, and runs `signoff --early` on both levels.
+them, runs the bench, coverage and mutants through `signoff`, runs the
+four-state Icarus simulation, takes the partition through global placement
+with its floorplan and placed-design checks, and runs `signoff --early` on
+both levels.
+
+    make signoff
+
+rebuilds both levels from their RTL to GDS (the top with its ECO stage),
+writes the partition's views and the top's abstract and Liberty, runs
+`signoff` on each level and then the project's own checks: floorplan and
+scan targets, four-state simulation, the 4-cycle column path, flat timing
+across the hierarchy, the scan shift through all 11 chains, the BIST and
+TAP runs on the final netlists, current density on sign-off's IR solution
+at both levels, TopMetal2 spacing (TM2.bR) and the plain channels. It takes
+hours and runs outside CI. It has not yet been run from a clean checkout in one invocation. The
+figures above come from the same targets run stage by stage at the commits
+of their run records.
 
 Other targets are listed by `make help`. The flows write into `build/`.
 
@@ -65,12 +88,12 @@ KLayout, Python 3 with NumPy, and the IHP SG13G2 kit with its SRAM macros.
 
 | Folder | Contents |
 | --- | --- |
-| `doc/` | specification, interface, design review, integration notes |
+| `doc/` | specification, interface, design review, integration notes, top floorplan |
 | `model/` | bit-exact reference model and its self-test |
 | `rtl/` | Verilog: `lib/` wrappers, `pfb/` partition, `top/` top level |
-| `tb/` | top-level testbench |
+| `tb/` | top-level testbench, four-state and scan shift benches |
 | `tests/` | case generator and its generated vectors |
-| `flow/` | constraints and flow hooks by level |
-| `scripts/` | own checks (floorplan, grid current density, TM2.bR spacing) |
+| `flow/` | constraints and flow hooks by level, the top's ECO stage |
+| `scripts/` | own checks: floorplan, channels, column path, flat timing, scan shift, netlist simulation, four-state simulation, current density, TM2.bR spacing |
 | `signoff/` | sign-off configuration, locked limits and open items |
-| `runs/` | run table, run records and layout pictures |
+| `runs/` | run table, run records, sign-off record and layout pictures |
