@@ -64,3 +64,5 @@ top_signoff_3,bfn_top,signoff,0.322,,0.067,,0,496748,"whole run on top_eco_4: FA
 top_eco_5,bfn_top,6_final,0.530,0.000,,,0,,"eco.tcl with a second slew repair after setup repair: flow +0.53; the SRAM BIST address still at 1.94 ns slew (a wire buffer legalized 250 um away); its sign-off run (top_signoff_4) was stopped"
 top_eco_6,bfn_top,6_final,0.580,0.000,,,0,497757,"eco.tcl with slew repair on the placement estimate after legalizing: flow +0.58, no hold miss, BIST address slew repaired"
 top_signoff_5,bfn_top,signoff,0.366,,0.058,,0,497757,"whole run with --record on top_eco_6: FAIL on clocks only (clock pin slew 155.8 ps at typical against 150 ps at 3 registers whose leaf buffer stands 700 to 940 um away); 29 checks pass incl. DRC, LVS, slack, electrical, crossings, levels; IR 0.70%; EM 51.6% of the bar; 303.1 mW"
+top_eco_7,bfn_top,6_final,0.410,0.000,,,0,498220,"eco.tcl with far leaf sinks buffered (9 nets over 400 um from their driver): flow +0.41, no hold miss"
+top_signoff_6,bfn_top,signoff,0.363,,0.075,,0,498220,"whole run with --record on top_eco_7: FAIL on electrical (A_BIST_ADDR[0] and B_BIST_ADDR[0] of u_cto.u_ctout.u_mem at 0.700 ns against 0.595 ns) and on a stale open-item row for clocks, which passed (138.5 ps); DRC, LVS, slack, crossings, levels pass; IR 0.70%; EM 51.6% of the bar; 303.4 mW"

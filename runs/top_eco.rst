@@ -43,6 +43,8 @@ top_eco_4   top_final_12, 0.5 ns     +0.53 ns      +0.322 ns     one SRAM BIST a
 top_eco_5   top_final_12, 0.5 ns     +0.53 ns      stopped       same slew, 1.94 ns in the flow report
 top_eco_6   top_final_12, 0.5 ns     +0.58 ns      +0.366 ns     clock pin slew 155.8 ps against 150 ps
                                                                  at 3 registers (hold +0.058 ns)
+top_eco_7   top_final_12, 0.5 ns     +0.41 ns      +0.363 ns     two SRAM BIST address pins at 0.700 ns
+                                                                 slew against 0.595 ns (hold +0.075 ns)
 ==========  =======================  ============  ============  ======================================
 
 In top_eco_4 the setup repair removed a buffer after the first slew
@@ -55,4 +57,9 @@ it routes again (top_eco_6). That run passed every check of sign-off but
 the clock pin slew at typical: three registers of the spine hang on a leaf
 buffer 700 to 940 um away. The stage now gives the registers of a leaf net
 that lie farther than 400 um from its driver a buffer of their own before
-the repairs (top_eco_7).
+the repairs (top_eco_7). That run met the clock pin slew (138.5 ps, 9 leaf
+nets buffered) but left two BIST address pins of the output corner-turn
+SRAM at 0.700 ns of slew: the repairs met the limit on the placement
+estimate, and the routed net came out longer. A slew check on the routed
+extraction inside the stage, with another round when it fails, is the
+next step and has not been run.
