@@ -188,7 +188,15 @@ views-top:
 .PHONY: eco-top
 eco-top:
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-	$(TOP_FLOW) do-6_report do-gds
+	$(TOP_FLOW) do-6_report
+	for round in 1 2 3; do \
+	  rm -f $(TOP_RESULTS)/eco_slew.txt; \
+	  $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_slew.tcl \
+	    RUN_LOG_NAME_STEM=6_0_eco_slew_$$round || exit 1; \
+	  grep -q '^clean' $(TOP_RESULTS)/eco_slew.txt && break; \
+	  $(TOP_FLOW) do-6_report || exit 1; \
+	done
+	$(TOP_FLOW) do-gds
 
 # A hook script is no make prerequisite, so a changed hook needs the stage
 # and those after it cleaned.

@@ -142,8 +142,8 @@ export ECO_HOLD_MARGIN  = 0.1
 export ECO_SLEW_MARGIN  = 35
 export ECO_CLOCK_REACH  = 400
 
-# SRAM inputs (Liberty limit 0.595 ns) are checked on the routed extraction
-# at the end of the ECO. Sign-off read 0.700 ns where the flow's extraction
-# gave 0.631 ns (run top_signoff_6), so the bar keeps 20 % of the limit.
-export ECO_SRAM_SLEW     = 0.476
-export ECO_ROUTED_ROUNDS = 2
+# SRAM inputs (Liberty limit 0.595 ns) are checked on the final report's
+# extraction after the ECO (eco_slew.tcl). Sign-off read 0.700 ns where the
+# flow's extraction gave 0.631 ns (run top_signoff_6), so the bar keeps 20 %
+# of the limit.
+export ECO_SRAM_SLEW = 0.476

@@ -180,13 +180,6 @@ if {[check_antennas]} {
   utl::error FLW 981 "Antenna violations remain after the ECO's routing."
 }
 
-# ----------------------------------------------------------------------------
-# SRAM pin slew on the routed extraction
-# ----------------------------------------------------------------------------
-
-orfs_write_db $::env(RESULTS_DIR)/6_0_eco_routed.odb
-source [file join [file dirname [info script]] eco_slew.tcl]
-
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

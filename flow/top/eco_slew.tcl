@@ -1,182 +1,177 @@
 # ============================================================================
-# eco_slew.tcl : SRAM input slew of the routed bfn_top, on its extraction
+# eco_slew.tcl : SRAM input slew repair on the routed bfn_top
 # ============================================================================
 
-# Sourced by eco.tcl after it has routed the top again, with the global
-# routing of that session. The caller sets route_args, the detailed_route
-# arguments.
-
-
-# The repairs above judge slew on the placement estimate. A BIST address net
+# The ECO's repairs judge slew on the placement estimate. A BIST address net
 # whose driver stood on the far side of its SRAM was routed round the macro
 # to 243 fF and gave 0.700 ns at the SRAM pins against their 0.595 ns limit
-# at sign-off (run top_signoff_6 on top_eco_7). The routed database is
-# therefore extracted here, and the SRAM inputs whose slow-corner slew
-# exceeds ECO_SRAM_SLEW (sign-off adds capacitance at the slow corner) get
-# a buffer beside the pins and a stronger driver, are routed again, and are
-# checked once more, up to ECO_ROUTED_ROUNDS times.
-proc eco_extract {file} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $file
-  foreach corner {slow fast} {
-    read_spef -corner $corner $file
-  }
+# at sign-off (run top_signoff_6 on top_eco_7). This stage reads the final
+# database with the final report's extraction. Every SRAM input whose
+# slow-corner slew exceeds ECO_SRAM_SLEW gets a buffer beside the pins and a
+# stronger driver, and only those nets are routed again. The stage writes
+# 6_1_fill for the final report to extract again, and its verdict to
+# eco_slew.txt.
+#
+# The extraction is never made in this session: extract_parasitics drops
+# the router's patch wires, and a database written after it broke the
+# minimum area rules at 9,840 places (run top_signoff_7).
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+set_propagated_clock [all_clocks]
+
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
 
-proc eco_sram_slew_violators {} {
-  set violators {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+set block   [ord::get_db_block]
+set verdict $::env(RESULTS_DIR)/eco_slew.txt
+
+# ----------------------------------------------------------------------------
+# SRAM inputs over the bar
+# ----------------------------------------------------------------------------
+
+set loads [dict create]
+set count 0
+foreach inst [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
       continue
     }
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
-        continue
-      }
-      set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
-      if {$pin eq "NULL"} {
-        continue
-      }
-      set slew [get_property $pin slew_max]
-      if {$slew > $::env(ECO_SRAM_SLEW)} {
-        lappend violators [list $iterm $slew]
-      }
+    set pin_name [$inst getName]/[[$iterm getMTerm] getName]
+    set slew [get_property [sta::find_pin $pin_name] slew_max]
+    if {$slew > $::env(ECO_SRAM_SLEW)} {
+      utl::info FLW 978 [format "Routed slew %.3f ns at %s" $slew $pin_name]
+      dict lappend loads [[$iterm getNet] getName] $iterm
+      incr count
     }
   }
-  return $violators
 }
 
-define_process_corner -ext_model_index 0 X
-set ::eco_buffers 0
-set spef_file $::env(RESULTS_DIR)/6_0_eco.spef
-set block       [ord::get_db_block]
-set strong      [[ord::get_db] findMaster sg13g2_buf_16]
-set sink_buffer sg13g2_buf_8
-for {set round 1} {1} {incr round} {
-  eco_extract $spef_file
-  set violators [eco_sram_slew_violators]
-  foreach entry $violators {
-    lassign $entry iterm slew
-    utl::info FLW 978 [format "Routed slew %.3f ns at %s/%s (round %d)" $slew \
-      [[$iterm getInst] getName] [[$iterm getMTerm] getName] $round]
+if {$count == 0} {
+  utl::info FLW 977 "No SRAM input over $::env(ECO_SRAM_SLEW) ns of slew on the routed extraction."
+  set file [open $verdict w]
+  puts $file "clean"
+  close $file
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Buffers beside the pins
+# ----------------------------------------------------------------------------
+
+remove_fillers
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+
+# Only the new and resized cells move in legalizing
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
-  if {[llength $violators] == 0} {
-    utl::info FLW 977 "No SRAM input over $::env(ECO_SRAM_SLEW) ns of slew on the routed extraction."
-    break
-  }
-  if {$round > $::env(ECO_ROUTED_ROUNDS)} {
-    utl::warn FLW 976 "[llength $violators] SRAM inputs over $::env(ECO_SRAM_SLEW) ns of slew after $::env(ECO_ROUTED_ROUNDS) rounds."
-    break
+}
+
+global_route -start_incremental
+
+set strong  [[ord::get_db] findMaster sg13g2_buf_16]
+set touched {}
+set index   0
+dict for {net_name sram_iterms} $loads {
+  set net  [$block findNet $net_name]
+  set xs   {}
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match RM_IHPSG13_* [[[$iterm getInst] getMaster] getName]]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend pins [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set sram_box [[$iterm getInst] getBBox]
+    }
   }
 
-  # Nets, each with its SRAM loads
-  set loads [dict create]
-  foreach entry $violators {
-    set iterm [lindex $entry 0]
-    dict lappend loads [[$iterm getNet] getName] $iterm
+  # The pins lie on the SRAM's lower or upper edge; the buffer goes 5 um
+  # outside it, and the legalizer settles it on a row.
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set out [ord::microns_to_dbu 5]
+  if {abs($y - [$sram_box yMin]) <= abs($y - [$sram_box yMax])} {
+    set y [expr {[$sram_box yMin] - $out}]
+  } else {
+    set y [expr {[$sram_box yMax] + $out}]
   }
 
-  # The resizer edits on estimated parasitics; the SPEF only measured
-  estimate_parasitics -placement
-
-  # Only the new and resized cells move in legalizing
-  set locked {}
+  set name eco_sram_slew_[incr index]_
+  insert_buffer -net $net_name -load_pins $pins -buffer_cell sg13g2_buf_8 \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name $name -net_name ${name}net
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+    if {[string match eco_sram_slew_* [$inst getName]] && $inst ni $touched} {
+      lappend touched $inst
     }
   }
 
-  global_route -start_incremental
-  set touched {}
-  dict for {net_name sram_iterms} $loads {
-    set net [$block findNet $net_name]
-    # The SRAM pins of the net share one buffer at their middle, just
-    # outside the macro's edge, which the legalizer then settles on a row.
-    set xs {}
-    set ys {}
-    set pins {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [string match RM_IHPSG13_* [[[$iterm getInst] getMaster] getName]]} {
-        lassign [$iterm getAvgXY] found x y
-        lappend xs $x
-        lappend ys $y
-        lappend pins [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      }
+  foreach iterm [$net getITerms] {
+    set driver [$iterm getInst]
+    if {[$iterm isOutputSignal] && [regexp {^sg13g2_buf_[1248]$} [[$driver getMaster] getName]]} {
+      $driver swapMaster $strong
+      $driver setPlacementStatus PLACED
+      lappend touched $driver
     }
-    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-    # Pins lie on the SRAM's lower or upper edge; the buffer goes 5 um out
-    set sram_box [[[lindex [$net getITerms] 0] getInst] getBBox]
-    foreach iterm [$net getITerms] {
-      if {[string match RM_IHPSG13_* [[[$iterm getInst] getMaster] getName]]} {
-        set sram_box [[$iterm getInst] getBBox]
-      }
-    }
-    set out [ord::microns_to_dbu 5]
-    if {abs($y - [$sram_box yMin]) <= abs($y - [$sram_box yMax])} {
-      set y [expr {[$sram_box yMin] - $out}]
-    } else {
-      set y [expr {[$sram_box yMax] + $out}]
-    }
-    set name eco_sram_slew_${round}_[incr ::eco_buffers]_
-    insert_buffer -net $net_name -load_pins $pins -buffer_cell $sink_buffer \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name $name -net_name ${name}net
-    foreach inst [$block getInsts] {
-      if {[string match eco_sram_slew_* [$inst getName]] && [$inst getPlacementStatus] ne "LOCKED"
-          && $inst ni $touched} {
-        lappend touched $inst
-      }
-    }
-    foreach iterm [$net getITerms] {
-      set driver [$iterm getInst]
-      if {[$iterm isOutputSignal] && [regexp {^sg13g2_buf_([1248])$} [[$driver getMaster] getName]]} {
-        $driver swapMaster $strong
-        $driver setPlacementStatus PLACED
-        lappend touched $driver
-      }
-    }
-  }
-  foreach inst $touched {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
-    }
-  }
-  check_placement -verbose
-
-  # The touched cells' nets are routed again
-  set nets {}
-  foreach inst $touched {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-  dict for {net_name net} $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  utl::info FLW 975 "Round $round: [llength $touched] cells placed or sized, [dict size $nets] nets routed again."
-  global_route -end_incremental
-  detailed_route {*}$route_args
-  for {set antenna_round 0} {$antenna_round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas]} {incr antenna_round} {
-    repair_antennas
-    detailed_route {*}$route_args
-  }
-  if {[check_antennas]} {
-    utl::error FLW 974 "Antenna violations remain after the routed slew round $round."
   }
 }
-file delete $spef_file
+
+detailed_placement
+foreach inst $locked {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Routing of the touched nets
+# ----------------------------------------------------------------------------
+
+set nets [dict create]
+foreach inst $touched {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {net_name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 975 "[llength $touched] cells placed or sized, [dict size $nets] nets routed again."
+
+global_route -end_incremental
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_slew_drc.rpt \
+  -or_seed $::env(OR_SEED) -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_args
+for {set round 0} {$round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+if {[check_antennas]} {
+  utl::error FLW 974 "Antenna violations remain after the slew repair's routing."
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+
+set file [open $verdict w]
+puts $file "repaired $count"
+close $file

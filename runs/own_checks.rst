@@ -1,0 +1,148 @@
+.. ===========================================================================
+   own_checks.rst : own checks failing on broken inputs
+   ===========================================================================
+
+###################################
+Own checks on broken inputs
+###################################
+
+1 Runs
+======
+
+Each check of the ``OWN_CHECKS`` list in the Makefile was run on a copy of
+its input in which the property that the check guards was broken. The
+script and its arguments were those of the make target, with only the
+input path changed (by ``--swap`` for the RTL) and the thread count set to
+one. The netlist-sim run was limited to the bist test. The copies were
+made from the partition build that ended in pfb_final_13 (3_place.odb,
+6_final.odb, 6_final.v) with its sign-off run pfb_signoff_3, and from the
+final top layout as written by the ECO stage after top_eco_7 (6_final.odb,
+6_final.v) with the sign-off run top_signoff_6. The make targets read the
+top sign-off outputs from build/signoff/bfn_top, and top_signoff_6 was read
+in their place. Note that top_signoff_6 was made on top_eco_7.
+
+2 Results
+=========
+
+The following table gives the broken input of each check, the summary
+line that the script printed last and its exit status.
+
+========================  ===================  ==================================  ========================================  ====
+Check                     Target               Broken input                        Summary line                              Exit
+========================  ===================  ==================================  ========================================  ====
+check_floorplan.tcl       check-floorplan-pfb  3_place.odb with its outline 100    FLOORPLAN CHECK FAILED: 1 target(s)       1
+                                               um wider (1853.44 x 1168.02 um)     missed in .../pfb_outline_wide.odb
+check_floorplan.tcl       check-floorplan-pfb  3_place.odb with the last flop of   FLOORPLAN CHECK FAILED: 1 target(s)       1
+                                               chain 0 renamed                     missed in .../pfb_chain_end_sync.odb
+                                               u_io.u_sync.sync_q[0]
+four_state_sim.sh         four-state           pfb_io.v with mbist_done tied to    FAIL 11074 unknown values in 130194       1
+                                               1'bx (--swap)                       checked samples, 328 and 325 beam words
+column_path.py            column-path          top 6_final.v with                  FAIL column path: 1 violations of 4       1
+                                               u_colin.g_part[1].spine1_data_q[0]  cycles
+                                               replaced by a wire
+flat_timing.tcl           flat-timing          bfn_top.sdc without the reset       FAIL slow shift: setup 3.506 ns tns       1
+                                               ports' set_max_delay (slow corner,  0.000 ns 0 failing, hold 0.085 ns tns
+                                               shift mode)                         0.000 ns 0 failing
+scan_shift_sim.py         scan-sim             top 6_final.v with SCD of           FAIL  1404 scan flops on no chain, 1      1
+                                               u_cfg.check_error tied low,         chain errors
+                                               cutting chain 8
+netlist_sim.py            netlist-sim          top 6_final.v with A_BIST_DIN[31]   FAIL  1 of 1 bench runs failed on the     1
+                                               of u_tw.u_twid.u_mem tied low       netlist (bist), 1202 s
+                                               (bist test)
+check_grid_em_signoff.py  em-pfb               pfb_signoff_3 VDD currents with     check_grid_em_signoff: FAIL, 1 finding,   1
+                                               one Via1 segment 60 times larger    worst 121.3% of the bar (VDD Via1)
+check_grid_em_signoff.py  em-top               top_signoff_6 report.json           check_grid_em_signoff: FAIL,              1
+                                               without its power check             .../report.json has no power figure or
+                                                                                   inputs (KeyError('power')), so the
+                                                                                   currents cannot be tied to a power
+check_tm2_spacing.py      tm2-top              top 6_final.odb with one TopMetal2  check_tm2_spacing: FAIL, 1 TM2.bR         1
+                                               VDD stripe moved 1.5 um north       violations
+check_channels.tcl        channels-top         top 6_final.odb with u_pfb1 moved   FAIL  1 channel(s) wider than 40.0 um     1
+                                               2 um east
+========================  ===================  ==================================  ========================================  ====
+
+Each copy failed on the property it was made to break and on nothing else.
+The floorplan check passed its other 29 targets on both copies. In the
+four-state run only ``mbist_done`` of the partitions was unknown (11074 of
+11074 samples), and every other output was known. The column path check
+found ``u_pfb1/u_io.lane0_q[0]`` three flops from ``col_data[48]`` and
+every other register bit at four. The BIST run read MBIST_STATUS 008d
+against 0005, which sets ``fail`` and ``fail_twid`` (interface
+specification, section 6.5). The Via1 array at (1083.09, 343.76) rose from
+2.0 % to 121.3 % of the bar, and the rest of the report was unchanged. The
+moved stripe lies 4.500 um from the VSS stripe above it over its whole
+length of 3634.72 um, and the channel between u_pfb0 and u_pfb1 widened
+from 39.84 to 41.84 um.
+
+3 Broken inputs
+===============
+
+The broken inputs, the scripts that made them and the logs are kept in
+build/ownbad, which is not committed. The databases were edited in
+OpenROAD by make_floorplan_bad.tcl (outline and chain end of the
+partition) and make_top_bad.tcl (partition move and TopMetal2 stripe of
+the top). The netlists were edited by cut_scan_chain.py, cut_bist_bit.py
+and drop_column_stage.py, which each change one connection. The RTL copy
+and the SDC copy were made with one sed or grep command each, and a diff
+against the source shows the one changed line. The sign-off outputs were
+copied by scale_via_current.py and drop_power_section.py, which write a
+new report.json or current file and link the unchanged files. The ready
+inputs in build/checks/bad were run again as well. Their
+pfb_chain_end_sync.odb fails the floorplan check on the same chain end,
+and channel_wide.odb, which was made from the clock tree database of the
+top, fails the channel check at 41.84 um. The SDC without the reset port
+max delay is the same file as that of the finished flat-timing run in
+build/checks/bad/flat_no_reset_max, which was made on top_eco_7 with the
+SPEF of the flow. That run was not used for the figures here.
+
+4 Untouched inputs
+==================
+
+The same commands on the untouched inputs gave the following results.
+
+====================  ==========================  ====================================================  ====
+Target                Input                       Summary line                                          Exit
+====================  ==========================  ====================================================  ====
+check-floorplan-pfb   3_place.odb                 FLOORPLAN CHECK PASSED: .../3_place.odb               0
+four-state            RTL of the file list        PASS 0 unknown values in 130194 checked samples       0
+column-path           6_final.v of both levels    PASS column path 4 cycles from 208 pins to 192        0
+                                                  column register bits in 4 partitions
+flat-timing           bfn_top.sdc (slow corner,   PASS slow shift: setup 0.567 ns tns 0.000 ns 0        0
+                      shift mode)                 failing, hold 0.085 ns tns 0.000 ns 0 failing
+scan-sim              6_final.v of both levels,   PASS  11 chains traced, 36450 scan flops, shift not   0
+                      trace only (--no-sim)       simulated
+netlist-sim           not run
+em-pfb                pfb_signoff_3               check_grid_em_signoff: PASS, worst 17.1% of the bar   0
+                                                  (VDD Metal1)
+em-top                top_signoff_6 and the       check_grid_em_signoff: FAIL, .../6_final.odb is none  1
+                      top 6_final.odb             of the layouts that .../report.json lists as inputs
+tm2-top               top 6_final.odb             check_tm2_spacing: PASS                               0
+channels-top          top 6_final.odb             PASS  plain channels at most 40.0 um                  0
+====================  ==========================  ====================================================  ====
+
+In the flat-timing run on the untouched SDC, the five reset synchronizer
+inputs that sta lists as unconstrained are reached from ``rst_n`` alone and
+meet the reset ports' max delay with 1.066 to 3.232 ns of slack. Without
+that max delay they fail as unconstrained endpoints. The untouched em-top
+pair fails because the top 6_final.odb was written again by the ECO stage
+after top_signoff_6 had read it, so no passing run of em-top could be
+made.
+
+5 Not checked
+=============
+
+Every own check failed on its broken input. The following was not run or
+not exercised:
+
+- The flat-timing check was run for one session of six (slow corner,
+  shift mode), with sta on scripts/flat_timing.tcl and one thread, because
+  scripts/flat_timing.sh starts every session with two. The summary line
+  in the table is therefore the session's.
+- The scan-sim cut is found by the chain trace, so the shift simulation
+  was not started, and its bit compare was not exercised by a broken
+  input.
+- The netlist-sim check ran the bist test alone, without the tap test,
+  and the untouched netlist was not simulated for this record.
+- The broken em-top report stops the check before the layout and the
+  currents are read. A via array over the bar was shown on the partition
+  only, because no top sign-off run matches the current top layout.
