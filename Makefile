@@ -16,7 +16,7 @@ help:
 	@echo "top bfn_top:       synth-top floorplan-top place-top cts-top grt-top"
 	@echo "                   route-top final-top eco-top views-top timing-top early-top"
 	@echo "own checks:        four-state column-path flat-timing scan-sim netlist-sim"
-	@echo "                   em-pfb em-top tm2-top channels-top"
+	@echo "                   em-pfb em-top tm2-top channels-top antenna-top antenna-pfb"
 	@echo "whole design:      signoff (both levels to GDS, sign-off, own checks), handoff"
 	@echo "CI:                ci"
 	@echo "threads:           NUM_CORES=$(NUM_CORES)"
@@ -239,7 +239,7 @@ PFB_SIGNOFF = build/signoff/bfn_pfb
 TOP_SIGNOFF = build/signoff/bfn_top
 CHECKS      = build/checks
 
-.PHONY: four-state em-pfb em-top tm2-top channels-top flat-timing column-path scan-sim \
+.PHONY: four-state em-pfb em-top tm2-top channels-top antenna-top antenna-pfb flat-timing column-path scan-sim \
         netlist-sim
 
 # Flat timing reads each level's netlist and extraction from its sign-off run
@@ -280,6 +280,17 @@ tm2-top:
 channels-top:
 	CHANNELS_ODB=$(TOP_RESULTS)/6_final.odb openroad -no_init -exit scripts/check_channels.tcl
 
+# Antenna ratios with no credit for a driver that only a higher metal
+# joins. The top's GDS holds the partitions, so antenna-top covers both
+# levels. Each run takes about 35 minutes.
+antenna-top:
+	python3 scripts/check_antenna_strict.py --gds $(TOP_RESULTS)/6_final.gds --top bfn_top \
+	  --out $(CHECKS)/antenna_top
+
+antenna-pfb:
+	python3 scripts/check_antenna_strict.py --gds $(PFB_VIEW_DIR)/bfn_pfb.gds --top bfn_pfb \
+	  --out $(CHECKS)/antenna_pfb
+
 # ============================================================================
 # Sign-off of every level
 # ============================================================================
@@ -290,7 +301,7 @@ channels-top:
 # $(CHECKS)/signoff.status.
 SIGNOFF_CORES ?= 8
 OWN_CHECKS     = check-floorplan-pfb four-state column-path flat-timing scan-sim netlist-sim \
-                 em-pfb em-top tm2-top channels-top
+                 em-pfb em-top tm2-top channels-top antenna-top
 
 .PHONY: signoff build-pfb build-top
 build-pfb:

@@ -126,7 +126,8 @@ meet the reset ports' max delay with 1.066 to 3.232 ns of slack. Without
 that max delay they fail as unconstrained endpoints. The untouched em-top
 pair fails because the top 6_final.odb was written again by the ECO stage
 after top_signoff_6 had read it, so no passing run of em-top could be
-made.
+made for this record. The later pair of top_eco_9 and its sign-off run
+top_signoff_8 passes em-top (51.6 % of the bar at the VDD tap S3).
 
 5 Not checked
 =============

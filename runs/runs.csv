@@ -67,4 +67,6 @@ top_signoff_5,bfn_top,signoff,0.366,,0.058,,0,497757,"whole run with --record on
 top_eco_7,bfn_top,6_final,0.410,0.000,,,0,498220,"eco.tcl with far leaf sinks buffered (9 nets over 400 um from their driver): flow +0.41, no hold miss"
 top_signoff_6,bfn_top,signoff,0.363,,0.075,,0,498220,"whole run with --record on top_eco_7: FAIL on electrical (A_BIST_ADDR[0] and B_BIST_ADDR[0] of u_cto.u_ctout.u_mem at 0.700 ns against 0.595 ns) and on a stale open-item row for clocks, which passed (138.5 ps); DRC, LVS, slack, crossings, levels pass; IR 0.70%; EM 51.6% of the bar; 303.4 mW"
 top_eco_8,bfn_top,6_final,0.410,0.000,,,0,,"eco.tcl on top_final_12 with a routed slew round inside it: extraction found BIST address bits 0 and 5 of u_cto.u_ctout.u_mem at 0.631 and 0.532 ns (bar 0.476), one round buffered both (4 cells, 6 nets) and met the bar; flow +0.41, no hold miss"
-top_signoff_7,bfn_top,signoff,0.363,,0.075,,1,498330,"whole run on top_eco_8: FAIL on routing (Metal2 spacing 1, minimum area 8166 Metal2, 1240 Metal3, 434 Metal4) and drc (one M2.b at 4649.39 368.97); the ECO's in-session extraction had dropped the router's patch wires before the database was written; electrical (SRAM pin slew), slack, clocks, crossings, LVS, IR pass"
+top_signoff_7,bfn_top,signoff,0.363,,0.075,,1,,"whole run on top_eco_8: FAIL on routing (Metal2 spacing 1, minimum area 8166 Metal2, 1240 Metal3, 434 Metal4) and drc (one M2.b at 4649.39 368.97); the ECO's in-session extraction had dropped the router's patch wires before the database was written; electrical (SRAM pin slew), slack, clocks, crossings, LVS, IR pass"
+top_eco_9,bfn_top,6_final,0.420,0.000,,,0,498329,"eco.tcl on top_final_12, then eco_slew.tcl on the final report's SPEF: round 1 buffered BIST address bits 0 and 5 of u_cto.u_ctout.u_mem (0.631 and 0.532 ns; 4 cells, 6 nets), round 2 found no SRAM input over 0.476 ns; flow +0.42, no hold miss"
+top_signoff_8,bfn_top,signoff,0.369,,0.080,,0,498329,"whole run with --record on top_eco_9: SIGNOFF PASS, 30 checks (DRC without the kit's extra rules, LVS, routing, electrical, slack in every mode and corner, clocks 138.4 ps, crossings, IR 0.70%, levels); 303.35 mW"

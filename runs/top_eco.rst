@@ -45,6 +45,10 @@ top_eco_6   top_final_12, 0.5 ns     +0.58 ns      +0.366 ns     clock pin slew 
                                                                  at 3 registers (hold +0.058 ns)
 top_eco_7   top_final_12, 0.5 ns     +0.41 ns      +0.363 ns     two SRAM BIST address pins at 0.700 ns
                                                                  slew against 0.595 ns (hold +0.075 ns)
+top_eco_8   top_final_12, 0.5 ns     +0.41 ns      +0.363 ns     minimum area at 9,840 places, one
+                                                                 Metal2 spacing (patch wires dropped)
+top_eco_9   top_final_12, 0.5 ns     +0.42 ns      +0.369 ns     none: SIGNOFF PASS (top_signoff_8,
+                                                                 hold +0.080 ns)
 ==========  =======================  ============  ============  ======================================
 
 In top_eco_4 the setup repair removed a buffer after the first slew
@@ -60,6 +64,38 @@ that lie farther than 400 um from its driver a buffer of their own before
 the repairs (top_eco_7). That run met the clock pin slew (138.5 ps, 9 leaf
 nets buffered) but left two BIST address pins of the output corner-turn
 SRAM at 0.700 ns of slew: the repairs met the limit on the placement
-estimate, and the routed net came out longer. A slew check on the routed
-extraction inside the stage, with another round when it fails, is the
-next step and has not been run.
+estimate, and the routed net came out longer.
+
+4 SRAM input slew on the routed extraction
+==========================================
+
+The net of ``A_BIST_ADDR[0]`` and ``B_BIST_ADDR[0]`` of
+``u_cto.u_ctout.u_mem`` is driven by a ``sg13g2_buf_4`` that stands beyond
+the SRAM's upper edge, while the pins lie on its lower edge. The router
+took the net round the macro, and its extraction holds 243 fF and 903 ohm
+against about 540 um of direct distance. The flow's extraction gave
+0.631 ns at the slow corner, and sign-off, which adds 12 % capacitance
+there, read 0.700 ns.
+
+flow/top/eco_slew.tcl now follows the final report of the ECO. It reads
+the report's SPEF, and every SRAM input over 0.476 ns (80 % of the limit)
+gets a ``sg13g2_buf_8`` 5 um outside the SRAM edge beside its pins, with
+the driver sized up to ``sg13g2_buf_16``. Only those nets are routed again,
+the final report extracts the top once more, and the stage repeats until
+it finds no pin over the bar, at most three times. The first version made
+the extraction inside the ECO's session (top_eco_8). extract_parasitics
+removes the router's patch wires, and the database written after it broke
+the minimum area rules at 9,840 places in top_signoff_7. The stage
+therefore never extracts in the session that writes the database.
+
+The following lines come from the stage's log on top_final_12 (top_eco_9)::
+
+    [INFO FLW-0978] Routed slew 0.631 ns at u_cto.u_ctout.u_mem/A_BIST_ADDR[0]
+    [INFO FLW-0978] Routed slew 0.532 ns at u_cto.u_ctout.u_mem/A_BIST_ADDR[5]
+    [INFO FLW-0975] 4 cells placed or sized, 6 nets routed again.
+    [INFO FLW-0977] No SRAM input over 0.476 ns of slew on the routed extraction.
+
+top_signoff_8 on top_eco_9 passes all 30 checks. Only SRAM inputs are
+checked in this way. Standard-cell inputs are held to 1 ns by the flow's
+SDC, against 2.5 ns in the Liberty, and clock pins are left to the leaf
+buffering above.
