@@ -99,3 +99,35 @@ top_signoff_8 on top_eco_9 passes all 30 checks. Only SRAM inputs are
 checked in this way. Standard-cell inputs are held to 1 ns by the flow's
 SDC, against 2.5 ns in the Liberty, and clock pins are left to the leaf
 buffering above.
+
+5 Register clock pins of a clean rebuild
+========================================
+
+``make signoff`` from a clean checkout (make_signoff_1) built a top whose
+placement and tree differ from top_final_12, since the partition's
+rebuild differs too (setup +0.221 ns against +0.269 ns). Its sign-off run
+passed every check but clocks: 11 register clock pins read up to
+209.9 ps at the typical corner against 150 ps, the worst at
+``u_sched.g_down[0].spine_tag_q[1]``, where the flow's extraction read
+0.233 ns at the slow corner.
+
+eco_slew.tcl now also reads the slew at every register clock pin. The
+registers of a leaf net over ECO_CLOCK_SLEW (0.16 ns at the slow corner,
+about 150 ps at typical) get a ``sg13g2_buf_16`` of their own at their
+middle. On the rebuild's routed top it buffered 13 registers on 4 leaf
+nets, and a second round found none (top_eco_ck). A sign-off run limited
+to clocks, slack, electrical and routing then passed on it, which is no
+sign-off.
+
+===============  ==============  ==============
+Figure           make_signoff_1  top_ck_timing
+===============  ==============  ==============
+Clock pin slew   209.9 ps        121.9 ps
+Setup, slow      +0.313 ns       +0.324 ns
+Hold             +0.069 ns       +0.069 ns
+===============  ==============  ==============
+
+On top_eco_9 the stage finds no register clock pin over the bar (the
+worst reads 0.156 ns), so the stage-by-stage layout is unchanged. A whole
+``make signoff`` with the register clock check has not been run.
+

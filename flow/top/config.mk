@@ -147,3 +147,8 @@ export ECO_CLOCK_REACH  = 400
 # flow's extraction gave 0.631 ns (run top_signoff_6), so the bar keeps 20 %
 # of the limit.
 export ECO_SRAM_SLEW = 0.476
+
+# Register clock pins on the same extraction. The flow's slow corner read
+# 0.233 ns where sign-off read 209.9 ps at the typical corner (make signoff
+# at deeb34d), so 150 ps at typical is about 0.167 ns here.
+export ECO_CLOCK_SLEW = 0.16

@@ -15,6 +15,13 @@
 # The extraction is never made in this session: extract_parasitics drops
 # the router's patch wires, and a database written after it broke the
 # minimum area rules at 9,840 places (run top_signoff_7).
+#
+# Register clock pins are checked the same way against ECO_CLOCK_SLEW. A
+# clean rebuild left 11 register clock pins of the top at up to 209.9 ps
+# of slew at the typical corner against 150 ps (make signoff at deeb34d),
+# where the flow's extraction read 0.233 ns at the slow corner. The
+# registers of a leaf net over the bar get a clock buffer of their own at
+# their middle.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set_propagated_clock [all_clocks]
@@ -50,8 +57,27 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Register clock pins over the bar, by leaf net
+set clock_loads [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^sg13g2_s?dfrbpq_} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set iterm [$inst findITerm CLK]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    continue
+  }
+  set pin_name [$inst getName]/CLK
+  set slew [get_property [sta::find_pin $pin_name] slew_max]
+  if {$slew > $::env(ECO_CLOCK_SLEW)} {
+    utl::info FLW 972 [format "Routed clock slew %.3f ns at %s" $slew $pin_name]
+    dict lappend clock_loads [[$iterm getNet] getName] $iterm
+    incr count
+  }
+}
+
 if {$count == 0} {
-  utl::info FLW 977 "No SRAM input over $::env(ECO_SRAM_SLEW) ns of slew on the routed extraction."
+  utl::info FLW 977 "No SRAM input over $::env(ECO_SRAM_SLEW) ns and no register clock pin over $::env(ECO_CLOCK_SLEW) ns of slew on the routed extraction."
   set file [open $verdict w]
   puts $file "clean"
   close $file
@@ -122,6 +148,33 @@ dict for {net_name sram_iterms} $loads {
     }
   }
 }
+
+# A clock buffer at the middle of each net's slow registers
+set clock_buffer [[ord::get_db] findMaster sg13g2_buf_16]
+dict for {net_name sinks} $clock_loads {
+  set net [$block findNet $net_name]
+  set xs {}
+  set ys {}
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set stage [odb::dbInst_create $block $clock_buffer eco_clock_slew_[incr index]]
+  $stage setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] - [$clock_buffer getWidth] / 2}] \
+    [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  $stage setPlacementStatus PLACED
+  set stage_net [odb::dbNet_create $block eco_clock_slew_net_$index]
+  $stage_net setSigType CLOCK
+  [$stage findITerm A] connect $net
+  [$stage findITerm X] connect $stage_net
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $stage_net
+  }
+  lappend touched $stage
+}
+global_connect
 
 detailed_placement
 foreach inst $locked {
