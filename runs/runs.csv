@@ -70,6 +70,6 @@ top_eco_8,bfn_top,6_final,0.410,0.000,,,0,,"eco.tcl on top_final_12 with a route
 top_signoff_7,bfn_top,signoff,0.363,,0.075,,1,,"whole run on top_eco_8: FAIL on routing (Metal2 spacing 1, minimum area 8166 Metal2, 1240 Metal3, 434 Metal4) and drc (one M2.b at 4649.39 368.97); the ECO's in-session extraction had dropped the router's patch wires before the database was written; electrical (SRAM pin slew), slack, clocks, crossings, LVS, IR pass"
 top_eco_9,bfn_top,6_final,0.420,0.000,,,0,498329,"eco.tcl on top_final_12, then eco_slew.tcl on the final report's SPEF: round 1 buffered BIST address bits 0 and 5 of u_cto.u_ctout.u_mem (0.631 and 0.532 ns; 4 cells, 6 nets), round 2 found no SRAM input over 0.476 ns; flow +0.42, no hold miss"
 top_signoff_8,bfn_top,signoff,0.369,,0.080,,0,498329,"whole run with --record on top_eco_9: SIGNOFF PASS, 30 checks (DRC without the kit's extra rules, LVS, routing, electrical, slack in every mode and corner, clocks 138.4 ps, crossings, IR 0.70%, levels); 303.35 mW"
-make_signoff_1,both,signoff,0.313,,0.069,,0,494448,"make signoff from a clean checkout of deeb34d in one invocation (empty HOME): partition rebuilt and SIGNOFF PASS (setup +0.221, hold +0.027); top rebuilt (its slew stage buffered 6 SRAM inputs) and FAIL on clocks (209.9 ps at 11 register clock pins at typical against 150 ps) and on record (excepted endpoints 1826 against 1832 in the record of another layout); own checks listed in the README"
+make_signoff_1,both,signoff,0.313,,0.069,,0,494448,"make signoff from a clean checkout of deeb34d in one invocation (empty HOME): partition rebuilt and SIGNOFF PASS (setup +0.221, hold +0.027); top rebuilt (its slew stage buffered 6 SRAM inputs) and FAIL on clocks (209.9 ps at 11 register clock pins at typical against 150 ps) and on record (excepted endpoints 1826 against 1832 in the record of another layout); all 10 own checks pass (flat timing setup +0.246, hold +0.030; scan shift; netlist BIST and TAP; em-top 51.3%, em-pfb 17.1%); 205 min at 8 threads, exit status 2"
 top_eco_ck,bfn_top,6_final,,,,,0,,"eco_slew.tcl with the register clock pin check (0.16 ns) on the routed top of make_signoff_1: 13 register clock pins over the bar on 4 leaf nets got 4 clock buffers; the second round found none"
 top_ck_timing,bfn_top,signoff,0.324,,0.069,,0,,"signoff --only clocks,slack,electrical,routing on top_eco_ck: PARTIAL, all 4 pass (clock pin slew 121.9 ps at typical); no whole run"
