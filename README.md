@@ -103,8 +103,9 @@ pin to 150 ps at the typical corner. Flat timing reads the Liberty views
 that the flow and sign-off read, which are the platform's copy of the
 kit's standard cells (revision 0.1.3). The kit's own later revision
 (0.1.4) reads a partition's MAC path 0.29 ns slower at the slow corner, and
-the partition would miss setup there by 0.018 ns. Each own check was run
-once on a broken input and failed (`runs/own_checks.rst`).
+the partition would miss setup there by 0.018 ns. Each own check of the
+rebuild was run once on a broken input and failed (`runs/own_checks.rst`).
+The strict antenna check, added later, fails on the design itself.
 
 ## Tools
 
