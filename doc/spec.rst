@@ -454,7 +454,8 @@ data have several ns to spare.
 7.1 Partition
 -------------
 
-The partition outline is 3:2 at 53% utilization. Its signal pins lie on
+The partition outline was sized at 3:2 for 53% utilization and is frozen
+with the RTL at 1,753.44 x 1,168.02 um. Its signal pins lie on
 the edge that faces the spine, grouped by interface. The three SRAMs lie
 along the edges away from the spine with their pin edge facing the logic,
 so no route crosses them. Their long sides add up to 1,430 um and do not
@@ -466,7 +467,8 @@ Metal5.
 7.2 Top
 -------
 
-The top outline is a 2:1 rectangle, derived from the partition's outline
+The top outline is a 2:1 rectangle of 5,470.08 x 2,735.04 um, frozen with
+the RTL and derived from the partition's outline
 (top floorplan notes, section 1). The floorplan built on the partition of
 1,753.44 x 1,168.02 um is given in the following table (um, lower left to
 upper right).

@@ -15,9 +15,10 @@ The die of ``bfn_top`` is a 2:1 rectangle built around two rows of two
 row mirrored (MX), so every partition has its pins on the spine between the
 rows. The hub lies east of the partitions, and the process monitor's
 keep-out takes one ninth of the die in the north-east corner. The plan is
-given in the specification, section 7.2. The outline is derived by
-flow/top/die_area.tcl from the partition's LEF before the floorplan is made,
-so it follows the partition without any edit.
+given in the specification, section 7.2. The outline is frozen with the
+RTL at 5,470.08 x 2,735.04 um. flow/top/die_area.tcl derives it from the
+partition's LEF before the floorplan is made, as below, and stops if the
+result differs from the frozen outline (TOP_DIE_WIDTH, TOP_DIE_HEIGHT).
 
 The west edge of the hub and of the keep-out is at two thirds of the die
 width, and the hub starts one channel east of the partitions. The east
@@ -152,8 +153,10 @@ and their west ends are the landings of the west taps.
 
 Supply enters at six taps a rail on TopMetal2 (the specification, section
 8.2). Their landings on the current layout are given in the following table
-(um). They are written by flow/top/supply_taps.tcl, and sign-off takes them
-as its power sources from flow/top/supply_taps.toml.
+(um). The specification's limits hold the same points as sign-off's power
+sources. flow/top/supply_taps.tcl finds each landing on the built ring and
+straps, writes them to supply_taps.txt for the grid checks, and stops the
+floorplan if any landing differs from the limits' point by more than 1 nm.
 
 ======  ==========================  ==========================  =======
 Tap     VDD                         VSS                         Landing

@@ -2,7 +2,7 @@
 # bfn_top.toml : sign-off configuration of bfn_top
 # ============================================================================
 
-include = ["signoff/bfn_top.limits.toml", "flow/top/supply_taps.toml"]
+include = "signoff/bfn_top.limits.toml"
 design  = "$design"
 
 # Four partitions flat on a 5.5 x 2.7 mm die: the tools get four times
@@ -111,7 +111,7 @@ extra_rules = false
 # Power
 # ============================================================================
 
-# The taps come from flow/top/supply_taps.toml
+# The taps are the power sources of the limits
 [power]
 mode = "func"
 

@@ -35,10 +35,12 @@ export SYNTH_MINIMUM_KEEP_SIZE = 2000
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Die 3:2, sized from the synthesized area. PFB_GROWTH is the cell area
-# added up to detailed placement, as measured on the first RTL.
-export PFB_UTILIZATION   = 53
-export PFB_ASPECT        = 1.5
+# Outline frozen with the RTL: 3:2 at 53 % utilization of the synthesized
+# area plus 15 % growth up to detailed placement. The die is fixed here so
+# that a later netlist cannot move it, and outline.tcl reports the
+# utilization that the netlist gives in it.
+export PFB_DIE_WIDTH     = 1753.44
+export PFB_DIE_HEIGHT    = 1168.02
 export PFB_GROWTH        = 0.15
 export PRE_FLOORPLAN_TCL = $(PFB_DIR)/outline.tcl
 

@@ -106,26 +106,7 @@ foreach net {VDD VSS} {
 # Files
 # ============================================================================
 
-# Sign-off sources, and a plain list of net, edge, x, y and landing width
-set toml [open $::env(RESULTS_DIR)/supply_taps.toml w]
-puts $toml "# [string repeat = 76]"
-puts $toml "# supply_taps.toml : bfn_top supply taps on TopMetal2"
-puts $toml "# [string repeat = 76]"
-puts $toml ""
-puts $toml "# Written by flow/top/supply_taps.tcl from the layout"
-puts $toml "\[power\]"
-foreach net {VDD VSS} {
-    set points {}
-    foreach tap $taps {
-        lassign $tap tap_net edge x y width
-        if {$tap_net eq $net} {
-            lappend points [format {["TopMetal2", %.3f, %.3f]} $x $y]
-        }
-    }
-    puts $toml "sources.$net = \[\n    [join $points ",\n    "],\n\]"
-}
-close $toml
-
+# A plain list of net, edge, x, y and landing width for the grid checks
 set listing [open $::env(RESULTS_DIR)/supply_taps.txt w]
 foreach tap $taps {
     puts $listing [format "%s %s %.3f %.3f %.3f" {*}$tap]
@@ -136,18 +117,46 @@ foreach tap $taps {
     puts [format "supply_taps.tcl: %-3s %-5s %9.3f %9.3f  TopMetal2 %5.1f um" {*}$tap]
 }
 
-# Sign-off reads the committed copy beside this script
-set committed [file join [file dirname [info script]] supply_taps.toml]
-set written [open $::env(RESULTS_DIR)/supply_taps.toml]
-set layout_taps [read $written]
-close $written
-set same 0
-if {[file exists $committed]} {
-    set kept [open $committed]
-    set same [expr {[read $kept] eq $layout_taps}]
-    close $kept
+# ============================================================================
+# Locked taps
+# ============================================================================
+
+# Sign-off takes its power sources from the limits, so the landings must be
+# exactly those points, in the same order
+set limits_file [file join [file dirname [info script]] .. .. signoff bfn_top.limits.toml]
+set handle [open $limits_file]
+set limits [read $handle]
+close $handle
+
+set mismatches 0
+foreach net {VDD VSS} {
+    set start [string first "sources.$net = \[" $limits]
+    set end   [string first "\n\]" $limits $start]
+    if {$start < 0 || $end < 0} {
+        error "supply_taps.tcl: no sources.$net in $limits_file"
+    }
+    set body [string range $limits $start $end]
+    set locked [regexp -all -inline {\["(\w+)",\s*([-0-9.]+),\s*([-0-9.]+)\]} $body]
+    set placed {}
+    foreach tap $taps {
+        lassign $tap tap_net edge x y width
+        if {$tap_net eq $net} {
+            lappend placed [list $x $y]
+        }
+    }
+    if {[llength $locked] / 4 != [llength $placed]} {
+        error "supply_taps.tcl: [expr {[llength $locked] / 4}] locked $net taps, [llength $placed] in the layout"
+    }
+    foreach {match layer locked_x locked_y} $locked point $placed {
+        lassign $point x y
+        if {$layer ne "TopMetal2" || abs($x - $locked_x) > 0.001 || abs($y - $locked_y) > 0.001} {
+            puts [format "supply_taps.tcl: %s tap at (%.3f, %.3f) in the layout, (%s, %s) on %s in the limits" \
+                      $net $x $y $locked_x $locked_y $layer]
+            incr mismatches
+        }
+    }
 }
-if {!$same} {
-    puts "supply_taps.tcl: \[WARNING\] $committed differs from this layout's taps,\
-          copy $::env(RESULTS_DIR)/supply_taps.toml over it"
+if {$mismatches > 0} {
+    error "supply_taps.tcl: $mismatches tap landings differ from the locked power sources"
 }
+puts "supply_taps.tcl: all [llength $taps] tap landings match the locked power sources"
