@@ -321,14 +321,66 @@ Bit      Name            Meaning
 7 BIST
 ======
 
-A run request starts the BIST on all 15 SRAMs: the top's three and, through
-each partition's engine, the partitions' nine. The datapath stops as
-described in the specification, section 5.4, so no beam word is sent during
-the run. Each SRAM gets the March C- test (10 accesses per word, 2,560
-cycles at 256 words). The run takes about 2,700 ``clk`` cycles. When it
-ends, ``busy`` falls, ``done`` rises and ``fail`` and the fail bits show the
-result. Both tables are then invalid and the beams stay muted until both are
-reloaded (section 3.3). ``rst_n`` aborts a run.
+7.1 Run
+-------
+
+A run request starts the BIST on all 15 SRAMs: the top's three and,
+through each partition's engine, the partitions' twelve. The datapath stops
+as described in the specification, section 5.4, so no beam word is sent
+during the run. Each SRAM gets the March C- test (10 accesses per word,
+2,560 cycles at 256 words). When it ends, ``busy`` falls, ``done`` rises and
+``fail`` and the fail bits show the result. Both tables are then invalid and
+the beams stay muted until both are reloaded (section 3.3). ``rst_n`` aborts
+a run.
+
+7.2 Run length
+--------------
+
+Every engine runs the same sequence from the edge at which its run input
+rises, as given in the following table. The action of each step takes
+effect at the edge that ends it.
+
+==========  ======  ==========================================================
+Step        Cycles  Action
+==========  ======  ==========================================================
+start       1       run edge seen; the SRAM's functional port is stopped
+enter       1       BIST_EN rises
+settle      1       first element and address loaded
+march       2,560   March C- accesses
+drain       2       last read data compared; BIST_EN falls
+leave       1       ``done`` of the engine rises; the functional port is free
+total       2,566
+==========  ======  ==========================================================
+
+The whole run is counted in ``clk`` edges from the edge at which the core
+takes the run request (section 6.3), as given in the following table. The
+partitions' engines see their run input and return their done through two
+register stages each way.
+
+=====  ======================================================================
+Edge   Event
+=====  ======================================================================
+0      run request taken; ``busy`` rises
+3      run input of the top's three engines rises
+5      run input of the partitions' engines rises
+2,569  ``done`` of the top's engines
+2,571  ``done`` of the partitions' engines
+2,574  ``busy`` falls, ``done`` rises and the fail bits take the result
+=====  ======================================================================
+
+A run therefore takes exactly 2,574 cycles. A status request that the core
+takes k cycles after the run request shows ``busy`` and the previous result
+for k < 2,574, and ``done`` with the result of this run for k >= 2,574.
+
+7.3 SRAMs in reset
+------------------
+
+An SRAM macro allows no access in the cycle before and the cycle after a
+change of its BIST_EN. While ``rst_n`` is low no SRAM is accessed, neither
+by the datapath nor by BIST, from the first ``clk`` edge after ``rst_n``
+falls to the release. BIST_EN, which falls two ``clk`` edges after
+``rst_n`` (at once in test mode), therefore changes with the SRAM idle, and
+the rule holds through a reset that aborts a run.
 
 8 Order where requests meet
 ===========================

@@ -4,7 +4,8 @@
 # ============================================================================
 """Run the self-checking bench tb/bfn_tb.sv on the full-hierarchy netlist:
 the top's netlist with its four bfn_pfb placements bound to the partition's
-netlist, and the SRAMs on the kit's SRAM models.
+netlist, and the SRAMs on the kit's SRAM models. The bist run ends with a
+fault in each of the 15 SRAMs in turn, which MBIST_STATUS must report.
 
     netlist_sim.py
     netlist_sim.py --top build/gs/bfn_top.v --partition build/gs/bfn_pfb.v
@@ -22,10 +23,31 @@ from scan_shift_sim import (CheckError, Design, PFB_MODULE, PFB_NETLIST, ROOT, S
                             read_netlist, run_logged, sram_files, write_cell_models)
 
 SRAM_COUNT = 15
+RUN_CYCLES = 2574
 DONE = 0x0004
+FAIL = 0x0008
 FAIL_BITS = 0x0FE8
 BENCH = ROOT / "tb/bfn_tb.sv"
 CASES = ROOT / "tests/cases"
+
+
+def check_bist(text, reads):
+    """A passing run shows done with no fail bit in some status read, and
+    every SRAM fault of the sweep in a read of its own."""
+    problems = []
+    values = [int(read.split()[-1], 16) for read in reads]
+    if not any(value & DONE and not value & FAIL_BITS for value in values):
+        problems.append("no MBIST_STATUS read shows a finished run without a fault")
+    faults = set(re.findall(r"^fault in (\S+): read data bit", text, flags=re.M))
+    reported = {name for name, value in re.findall(
+        r"^MBIST_STATUS (\S+) (?:cycle \d+|after the run) ([0-9a-f]{4}) at", text, flags=re.M)
+        if name in faults and int(value, 16) & DONE and int(value, 16) & FAIL}
+    summary = f"BIST sweep: {SRAM_COUNT} SRAM faults, run length {RUN_CYCLES} cycles"
+    if len(reported) != SRAM_COUNT or summary not in text:
+        problems.append(f"{len(reported)} of {SRAM_COUNT} SRAM faults reported by MBIST_STATUS")
+    reads = [read for read in reads if read.split()[1] not in faults]
+    reads.append(f"{len(reported)} SRAM faults reported")
+    return problems, reads
 
 
 def main():
@@ -106,12 +128,11 @@ def main():
         passed = re.search(r"^BENCH PASS$", text, flags=re.M) is not None
         reads = re.findall(r"^(MBIST_STATUS[^\n]*? [0-9a-f]{4}) at", text, flags=re.M)
 
-        # A passing BIST run shows done with no fail bit in some status read.
         if test == "bist":
-            values = [int(read.split()[-1], 16) for read in reads]
-            if not any(value & DONE and not value & FAIL_BITS for value in values):
-                print("  no MBIST_STATUS read shows a finished run without a fault")
-                passed = False
+            problems, reads = check_bist(text, reads)
+            for problem in problems:
+                print(f"  {problem}")
+            passed = passed and not problems
         if not passed:
             failed.append(test)
             for line in re.findall(r"^(?:ERROR|BENCH FAIL)[^\n]*", text, flags=re.M)[:5]:
