@@ -15,8 +15,10 @@ help:
 	@echo "                   early-pfb clean-pfb clean-route-pfb"
 	@echo "top bfn_top:       synth-top floorplan-top place-top cts-top grt-top"
 	@echo "                   route-top final-top eco-top views-top timing-top early-top"
+	@echo "                   clock-slew-top"
 	@echo "own checks:        four-state column-path flat-timing scan-sim netlist-sim"
 	@echo "                   em-pfb em-top tm2-top channels-top antenna-top antenna-pfb"
+	@echo "                   grid-report"
 	@echo "whole design:      signoff (both levels to GDS, sign-off, own checks), handoff"
 	@echo "CI:                ci"
 	@echo "threads:           NUM_CORES=$(NUM_CORES)"
@@ -184,6 +186,22 @@ views-top:
 	$(TOP_FLOW) do-generate_abstract CORNERS=typ
 	$(TOP_FLOW) do-generate_abstract CORNERS=fast
 
+# Worst register clock pin slew after the tree and after routing, one corner
+# a session, into $(TOP_REPORTS)/clock_slew.txt
+.PHONY: clock-slew-top
+clock-slew-top:
+	rm -f $(TOP_REPORTS)/clock_slew.txt
+	for stage in 4_cts 6_final; do \
+	  for corner in slow typ fast; do \
+	    BFN_STAGE=$$stage CLOCK_SLEW_BAR=0.150 $(TOP_FLOW) run CORNERS=$$corner \
+	      RUN_SCRIPT=$(CURDIR)/flow/top/report_clock_slew.tcl \
+	      RUN_LOG_NAME_STEM=$${stage}_clock_slew_$$corner > /dev/null || exit 1; \
+	    grep -h 'worst' $(TOP_WORK)/logs/ihp-sg13g2/bfn_top/$(TOP_VARIANT)/$${stage}_clock_slew_$$corner.log \
+	      >> $(TOP_REPORTS)/clock_slew.txt || exit 1; \
+	  done; \
+	done
+	cat $(TOP_REPORTS)/clock_slew.txt
+
 # Timing repair on the routed top, then its report and GDS again
 .PHONY: eco-top
 eco-top:
@@ -296,12 +314,11 @@ antenna-pfb:
 # ============================================================================
 
 # Both levels from their RTL to GDS, the partition's views, the sign-off
-# command on each level and the own checks. Every step runs, and the target
-# fails at the end if one failed. The steps' exit status is kept in
-# $(CHECKS)/signoff.status.
+# command on each level and the own checks (scripts/make_signoff.sh). Every
+# step runs, and the target fails at the end if one failed. The steps' exit
+# status is kept in $(CHECKS)/signoff.status. SIGNOFF_RECORD=1 makes both
+# sign-off runs write runs/signoff.csv.
 SIGNOFF_CORES ?= 8
-OWN_CHECKS     = check-floorplan-pfb four-state column-path flat-timing scan-sim netlist-sim \
-                 em-pfb em-top tm2-top channels-top antenna-top
 
 .PHONY: signoff build-pfb build-top
 build-pfb:
@@ -310,48 +327,35 @@ build-pfb:
 
 build-top:
 	$(MAKE) NUM_CORES=$(SIGNOFF_CORES) synth-top floorplan-top place-top cts-top
-	$(MAKE) NUM_CORES=$(SIGNOFF_CORES) route-top final-top eco-top views-top
+	$(MAKE) NUM_CORES=$(SIGNOFF_CORES) route-top final-top eco-top views-top clock-slew-top
 
 signoff:
-	mkdir -p $(CHECKS)
-	rm -f $(CHECKS)/signoff.status
-	$(MAKE) build-pfb
-	signoff run signoff/bfn_pfb.toml -j 4 --out $(PFB_SIGNOFF); \
-	  echo "signoff-pfb $$?" >> $(CHECKS)/signoff.status
-	$(MAKE) build-top
-	signoff run signoff/bfn_top.toml -j 4 --out $(TOP_SIGNOFF); \
-	  echo "signoff-top $$?" >> $(CHECKS)/signoff.status
-	for check in $(OWN_CHECKS); do \
-	  $(MAKE) $$check > $(CHECKS)/$$check.log 2>&1; \
-	  echo "$$check $$?" >> $(CHECKS)/signoff.status; \
-	  tail -n 1 $(CHECKS)/$$check.log; \
-	done
-	cat $(CHECKS)/signoff.status
-	! grep -qv ' 0$$' $(CHECKS)/signoff.status
+	scripts/make_signoff.sh
 
 # ============================================================================
 # Hand-off views
 # ============================================================================
 
-# Copies of the views that make signoff built, with the extraction of each
-# level's sign-off run
+# Drop and grid current of both levels at 1.25 times peak, from the
+# sign-off runs' IR solutions
+GRID_REPORT = $(CHECKS)/grid_report
+
+.PHONY: grid-report
+grid-report:
+	python3 scripts/grid_report.py --top-run $(TOP_SIGNOFF) --pfb-run $(PFB_SIGNOFF) \
+	  --top-odb $(TOP_RESULTS)/6_final.odb --pfb-odb $(PFB_RESULTS)/6_final.odb \
+	  --out $(GRID_REPORT)
+
+# Views of both levels from the databases that make signoff built, with a
+# manifest. Nothing here is committed.
 HANDOFF = build/handoff
 
 .PHONY: handoff
 handoff:
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)
-	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/bfn_top.gds
-	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/bfn_top.v
-	cp $(TOP_RESULTS)/bfn_top.lef $(TOP_RESULTS)/bfn_top_slow.lib \
-	  $(TOP_RESULTS)/bfn_top_typ.lib $(TOP_RESULTS)/bfn_top_fast.lib $(HANDOFF)/
-	cp $(PFB_VIEW_DIR)/bfn_pfb.gds $(PFB_VIEW_DIR)/bfn_pfb.lef $(PFB_VIEW_DIR)/bfn_pfb_*.lib $(HANDOFF)/
-	cp $(PFB_RESULTS)/6_final.v $(HANDOFF)/bfn_pfb.v
-	for corner in slow_1p08V_125C fast_1p32V_m40C; do \
-	  cp $(TOP_SIGNOFF)/parasitics/$$corner.spef $(HANDOFF)/bfn_top_$${corner%%_*}.spef; \
-	  cp $(PFB_SIGNOFF)/parasitics/$$corner.spef $(HANDOFF)/bfn_pfb_$${corner%%_*}.spef; \
-	done
-	ls -l $(HANDOFF)
+	python3 scripts/handoff.py --pfb-results $(PFB_RESULTS) --top-results $(TOP_RESULTS) \
+	  --pfb-views $(PFB_VIEW_DIR) --pfb-signoff $(PFB_SIGNOFF) --top-signoff $(TOP_SIGNOFF) \
+	  --netlist-sim $(CHECKS)/netlist_sim --grid-report $(GRID_REPORT) --out $(HANDOFF) --threads 2
 
 # ============================================================================
 # Continuous integration

@@ -9,7 +9,7 @@ Own checks on broken inputs
 1 Runs
 ======
 
-Each check of the ``OWN_CHECKS`` list in the Makefile was run on a copy of
+Each own check that make signoff runs (scripts/make_signoff.sh) was run on a copy of
 its input in which the property that the check guards was broken. The
 script and its arguments were those of the make target, with only the
 input path changed (by ``--swap`` for the RTL) and the thread count set to
@@ -147,3 +147,82 @@ not exercised:
 - The broken em-top report stops the check before the layout and the
   currents are read. A via array over the bar was shown on the partition
   only, because no top sign-off run matches the current top layout.
+
+6 Flat timing with the kit's Liberty
+====================================
+
+The flat-timing check reads the standard cells in two revisions, 0.1.3
+from the flow platform and 0.1.4 from the kit, and times each level in
+each of them: ``bfn_top`` with its four partitions flattened, and
+``bfn_pfb`` alone under its own SDC. The script checks the revision line
+of the Liberty it reads and stops when the file carries another one. Every
+session fails on a negative setup or hold slack. The inputs were the
+sign-off outputs of top_signoff_8 and pfb_signoff_3, which match the
+layouts in build/top and build/pfb. The target was run as
+``make flat-timing CHECKS=build/lib``, with two threads per session, in
+25 minutes for 24 sessions.
+
+The broken inputs and the script's last line are given in the following
+table. Each run was limited by ``FLAT_LEVELS``, ``FLAT_REVISIONS``,
+``FLAT_CORNERS`` and ``FLAT_MODES``.
+
+========================  ====================================  ========================================  ====
+Sessions                  Input                                 Summary line                              Exit
+========================  ====================================  ========================================  ====
+partition 0.1.4 slow      kit copy outside the repository with  FAIL flat timing: 1 of 1 sessions         1
+func                      the revision line of the slow         failed, no slack figures
+                          Liberty set to 0.1.5
+partition, both           pfb_signoff_3 netlist with four       FAIL flat timing: 1 of 4 sessions         1
+revisions, slow and fast  cells upsized (liberty_revision run   failed, worst setup 0.042 ns, worst hold
+func                      record, section 3.3)                  -0.025 ns
+========================  ====================================  ========================================  ====
+
+The first run stopped before reading the design, with the line ``... is
+revision '0.1.5', not 0.1.4``. In the second, both slow-corner sessions
+passed (setup +0.302 ns with 0.1.3 and +0.042 ns with 0.1.4), and the
+fast-corner session with 0.1.4 failed on hold at the six SRAM BIST address
+pins (-0.025 ns), which the upsizing does not touch.
+
+The untouched sign-off outputs gave the following results. The figures
+are the worst over the three modes, and the mbist mode reads as func.
+
+==========  ========  ===========  ===========  =================================
+Level       Revision  Setup        Hold         Sessions
+==========  ========  ===========  ===========  =================================
+top         0.1.3     +0.212 ns    +0.012 ns    6 of 6 pass
+top         0.1.4     -0.017 ns    -0.019 ns    shift at the slow corner passes,
+                                                the other 5 fail
+partition   0.1.3     +0.269 ns    +0.008 ns    6 of 6 pass
+partition   0.1.4     -0.018 ns    -0.025 ns    shift at the slow corner passes,
+                                                the other 5 fail
+==========  ========  ===========  ===========  =================================
+
+The summary line was ``FAIL flat timing: 10 of 24 sessions failed, worst
+setup -0.018 ns, worst hold -0.025 ns`` and the exit status 2 (make). The
+readings with 0.1.3 equal those of the earlier check on the top and those
+of pfb_signoff_3 on the partition. With 0.1.4 the top fails setup at
+``product[27]`` of ``u_ana.u_mac`` lane 3 in each of the four partitions
+(-0.017 ns at the worst) and hold at 24 endpoints at the fast corner,
+which are the six SRAM BIST address pins of each partition. The paths across the partition ports stay positive with
+0.1.4, the least being hold into a partition at the fast corner
+(+0.008 ns, against +0.039 ns with 0.1.3). The causes are given in the
+liberty_revision run record.
+
+7 Later checks
+==============
+
+The checks added with the frozen outline and the hand-off were each run
+once on a broken input, as given in the following table.
+
+========================  ==============================================  ==============================================================
+Check                     Broken input                                    Result
+========================  ==============================================  ==============================================================
+supply_taps.tcl           copy of the limits with one VDD tap 1 um off    ``1 tap landings differ from the locked power sources``, error
+grid_report.py            solver log removed, a blank worst-drop line     fails on each, naming the missing or unparsed line
+handoff.py                a view removed, a database newer than its views ``bfn_pfb_typ.lib`` missing, 8 stale views; nothing written
+bench fault sweep         injection removed from a copy of the bench      all 15 faulty runs fail (status ``0005`` for ``002d``)
+========================  ==============================================  ==============================================================
+
+The bench's sweep and run length checks are described with the mutants
+(runs/mutants.rst). The handoff and grid report runs were made on the
+stage-by-stage layouts top_eco_9 and pfb_final_13 with their sign-off runs.

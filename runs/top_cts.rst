@@ -109,3 +109,62 @@ The spine tap was 1.3 ns early before balancing, so 14 buffer stages sit
 in front of it. A trunk that enters the spine nearer its middle would need
 fewer. All figures here come from the flow's parasitics, not from
 sign-off.
+
+6 Register clusters
+===================
+
+The clean rebuild (make_signoff_1) failed sign-off's clocks check at 11
+register clock pins, up to 209.9 ps at the typical corner against 150 ps.
+The tree builder had hung dense groups of spine registers on leaf buffers
+700 to 940 um away, once the leaves near them were full::
+
+    clknet_7_78__leaf_clk_spine_regs  sg13g2_buf_16 at (3254, 1242)
+      6 registers at x = 2151 to 2275 um, the farthest 1,118 um away
+
+pre_cts.tcl now splits the registers of each tap (spine and hub) and of
+fclk and tck by location into clusters of at most CTS_CLUSTER_SIZE (8)
+within CLOCK_CLUSTER_SPAN (100 um), by halving the largest side until both
+limits hold. Each cluster gets a ``sg13g2_buf_4`` at its middle, or a
+``sg13g2_buf_8`` where its half-perimeter exceeds CLOCK_CLUSTER_LARGE
+(80 um), and the tree builder builds over the cluster buffers::
+
+    [INFO FLW-0980] Clock clusters of spine: 756 registers in 181 clusters
+    [INFO FLW-0980] Clock clusters of hub: 2046 registers in 328 clusters
+    [INFO FLW-0980] Clock clusters of fclk: 108 registers in 18 clusters
+    [INFO FLW-0980] Clock clusters of tck: 88 registers in 18 clusters
+
+Built over the clusters, the tree put the partitions' clock pins level with
+the cluster buffers, 0.23 ns ahead of the median register instead of 0.6
+to 0.9 ns, so their own tree of 1.3 to 1.6 ns came on top and the
+partitions' scan outputs missed their port budget by 0.40 ns (top_cts_13).
+The partitions' clock pins are therefore taken off before the tree, like
+the SRAMs', and hung after it on the tree buffer nearest each partition
+whose output is PARTITION_CLOCK_LEAD ahead of the median register, through
+a ``sg13g2_buf_16`` beside the pin. A lead of 0.7 ns left u_pfb2 at 0.61 ns
+and its scan output 0.19 ns short (top_cts_14). With 0.85 ns the four
+partitions came 0.74 to 0.90 ns ahead (top_cts_15)::
+
+    [INFO FLW-0973] u_pfb0/clk on clknet_1_0_3_clk_spine, 236 um away, 0.90 ns ahead of the median leaf
+    [INFO FLW-0973] u_pfb2/clk on clknet_3_2_0_clk_spine, 316 um away, 0.74 ns ahead of the median leaf
+
+The runs were made on the placed top of make_signoff_1 (its partition
+views). The following table compares them with that run's own tree, from
+the flow's placement parasitics. Clock pin slew is the worst over the
+3,383 register clock pins, in one session a corner
+(flow/top/report_clock_slew.tcl, make clock-slew-top).
+
+==============  ===============  ==========  ==========  ==========
+Figure          make_signoff_1   top_cts_13  top_cts_14  top_cts_15
+==============  ===============  ==========  ==========  ==========
+Setup, slow     +0.11 ns         -0.40 ns    -0.19 ns    -0.10 ns
+Hold, fast      +0.15 ns         +0.15 ns    +0.15 ns    +0.15 ns
+clk arrivals    3.52-5.08 ns     4.14-4.86   4.14-4.85   4.14-4.85
+Slew, slow      0.541 ns         0.271 ns    0.271 ns    0.092 ns
+Slew, typical   0.526 ns         0.254 ns    0.254 ns    0.061 ns
+Pins > 150 ps   19 (typical)     2           2           0
+==============  ===============  ==========  ==========  ==========
+
+The two pins left in top_cts_13 and top_cts_14 were the TAP's reset
+synchronizer on tck, which had no clusters then. The setup miss at the
+tree is the scan output ``scan_out[5]`` from u_pfb2, which the repair at
+global routing takes up with its 0.35 ns of margin.

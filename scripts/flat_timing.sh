@@ -1,14 +1,17 @@
 #!/usr/bin/env bash
 # ============================================================================
-# flat_timing.sh : flat timing of bfn_top by corner and mode
+# flat_timing.sh : flat timing by level, revision, corner and mode
 # ============================================================================
 
-# One sta session of scripts/flat_timing.tcl per corner and mode. The
-# netlists, SPEF files and FLAT_DEVELOP pass through the environment.
+# One sta session of scripts/flat_timing.tcl per level, standard-cell
+# revision, corner and mode. The netlists, SPEF files and FLAT_DEVELOP pass
+# through the environment.
 
 set -u
 cd "$(dirname "$0")/.."
 
+levels=${FLAT_LEVELS:-"top partition"}
+revisions=${FLAT_REVISIONS:-"0.1.3 0.1.4"}
 corners=${FLAT_CORNERS:-"slow fast"}
 modes=${FLAT_MODES:-"func mbist shift"}
 out=${FLAT_OUT:-build/flat_timing}
@@ -27,23 +30,29 @@ mkdir -p "$out"
 
 failed=0
 verdicts=()
-for corner in $corners; do
-    for mode in $modes; do
-        log=$out/${corner}_${mode}.log
-        FLAT_CORNER=$corner FLAT_MODE=$mode FLAT_REPORT=$out/${corner}_${mode}.rpt \
-            timeout "$limit" sta -no_init -exit -threads 2 scripts/flat_timing.tcl \
-            > "$log" 2>&1
-        status=$?
-        verdict=$(grep -E '^(PASS|FAIL) ' "$log" | tail -n 1)
-        if [ $status -ne 0 ] || [[ $verdict != PASS* ]]; then
-            failed=$((failed + 1))
-            if [[ $verdict != FAIL* ]]; then
-                verdict="FAIL $corner $mode: sta exit $status, see $log"
-            fi
-        fi
-        echo "== $corner $mode"
-        grep '^flat_timing: ' "$log"
-        verdicts+=("$verdict")
+for level in $levels; do
+    for revision in $revisions; do
+        for corner in $corners; do
+            for mode in $modes; do
+                name=${level}_${revision}_${corner}_${mode}
+                log=$out/$name.log
+                FLAT_LEVEL=$level FLAT_REVISION=$revision FLAT_CORNER=$corner FLAT_MODE=$mode \
+                    FLAT_REPORT=$out/$name.rpt \
+                    timeout "$limit" sta -no_init -exit -threads 2 scripts/flat_timing.tcl \
+                    > "$log" 2>&1
+                status=$?
+                verdict=$(grep -E '^(PASS|FAIL) ' "$log" | tail -n 1)
+                if [ $status -ne 0 ] || [[ $verdict != PASS* ]]; then
+                    failed=$((failed + 1))
+                    if [[ $verdict != FAIL* ]]; then
+                        verdict="FAIL $level $revision $corner $mode: sta exit $status, see $log"
+                    fi
+                fi
+                echo "== $level $revision $corner $mode"
+                grep '^flat_timing: ' "$log"
+                verdicts+=("$verdict")
+            done
+        done
     done
 done
 
@@ -51,12 +60,22 @@ done
 # Summary
 # ----------------------------------------------------------------------------
 
-echo
-printf '%s\n' "${verdicts[@]}"
-worst=$(printf '%s\n' "${verdicts[@]}" | awk '
+worst_of() {
+    awk '
     match($0, /setup -?[0-9.]+ ns/) { value = substr($0, RSTART + 6, RLENGTH - 9); if (setup == "" || value + 0 < setup + 0) setup = value }
     match($0, /hold -?[0-9.]+ ns/)  { value = substr($0, RSTART + 5, RLENGTH - 8); if (hold == "" || value + 0 < hold + 0) hold = value }
-    END { if (setup == "") printf "no slack figures"; else printf "worst setup %s ns, worst hold %s ns", setup, hold }')
+    END { if (setup == "") printf "no slack figures"; else printf "worst setup %s ns, worst hold %s ns", setup, hold }'
+}
+
+echo
+printf '%s\n' "${verdicts[@]}"
+echo
+for level in $levels; do
+    for revision in $revisions; do
+        echo "$level $revision: $(printf '%s\n' "${verdicts[@]}" | grep -F " $level $revision " | worst_of)"
+    done
+done
+worst=$(printf '%s\n' "${verdicts[@]}" | worst_of)
 if [ $failed -ne 0 ]; then
     echo "FAIL flat timing: $failed of ${#verdicts[@]} sessions failed, $worst"
     exit 1

@@ -1,13 +1,16 @@
 # ============================================================================
-# flat_timing.tcl : slack of bfn_top with its partitions flattened
+# flat_timing.tcl : slack of bfn_top flattened, or of bfn_pfb alone
 # ============================================================================
 
 # sta -no_init -exit -threads 2 scripts/flat_timing.tcl, from the project's
 # root. FLAT_CORNER (slow, fast) and FLAT_MODE (func, mbist, shift) select
-# the session. FLAT_TOP_NETLIST, FLAT_TOP_SPEF, FLAT_PFB_NETLIST,
-# FLAT_PFB_SPEF and FLAT_SDC name the inputs, and FLAT_REPORT the full
-# report. FLAT_DEVELOP=1 lets the top run without its SPEF, and such a run
-# never passes.
+# the session. FLAT_LEVEL is top (bfn_top with its partitions flattened) or
+# partition (bfn_pfb alone under its own SDC). FLAT_REVISION picks the
+# standard-cell Liberty by its revision, 0.1.3 from the flow platform or
+# 0.1.4 from the kit. FLAT_TOP_NETLIST, FLAT_TOP_SPEF, FLAT_PFB_NETLIST,
+# FLAT_PFB_SPEF, FLAT_SDC and FLAT_PFB_SDC name the inputs, and FLAT_REPORT
+# the full report. FLAT_DEVELOP=1 lets the top run without its SPEF, and
+# such a run never passes.
 
 # Run one corner a session. With several corners loaded, the derived clock
 # latencies of one corner leak into the port budgets of the other.
@@ -28,6 +31,8 @@ set pfb_results build/pfb/results/ihp-sg13g2/bfn_pfb/base
 
 set corner      [setting FLAT_CORNER slow]
 set mode        [setting FLAT_MODE func]
+set level       [setting FLAT_LEVEL top]
+set revision    [setting FLAT_REVISION 0.1.3]
 set top_netlist [setting FLAT_TOP_NETLIST $top_results/6_final.v]
 set top_spef    [setting FLAT_TOP_SPEF    $top_results/6_final.spef]
 set pfb_netlist [setting FLAT_PFB_NETLIST $pfb_results/6_final.v]
@@ -35,6 +40,8 @@ set pfb_spef    [setting FLAT_PFB_SPEF    $pfb_results/6_final.spef]
 set report_file [setting FLAT_REPORT      build/flat_timing/${corner}_${mode}.rpt]
 set develop     [expr {[setting FLAT_DEVELOP 0] eq "1"}]
 set sdc_file    [setting FLAT_SDC flow/top/bfn_top.sdc]
+set pfb_sdc     [setting FLAT_PFB_SDC flow/pfb/bfn_pfb.sdc]
+set session     "$level $revision $corner $mode"
 
 # A SPEF path may hold CORNER, for sign-off's extraction of each corner
 set spef_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
@@ -69,7 +76,7 @@ proc fail {message} {
 
 proc stop {message} {
   puts "flat_timing: $message"
-  puts "FAIL $::corner $::mode: $message"
+  puts "FAIL $::session: $message"
   exit 1
 }
 
@@ -87,6 +94,9 @@ if {![dict exists $corner_views $corner]} {
 if {$mode ni {func mbist shift}} {
   stop "unknown mode $mode"
 }
+if {$level ni {top partition}} {
+  stop "unknown level $level"
+}
 if {![info exists ::env(PDK_ROOT)]} {
   stop "PDK_ROOT is not set"
 }
@@ -95,15 +105,36 @@ if {![info exists ::env(FLOW_HOME)]} {
   stop "FLOW_HOME is not set"
 }
 
-# The Liberty views that both levels were built and signed off with: the
-# flow platform's copy of the kit's standard cells and of the SRAMs that it
-# holds, and the kit's views of the other SRAMs. The kit's own standard-cell
-# Liberty is a later revision (0.1.4 against 0.1.3) and reads a partition's
-# MAC path 0.29 ns slower at the slow corner (-0.018 ns against +0.27 ns).
+# Both levels were built and signed off with the flow platform's copy of
+# the standard cells (revision 0.1.3). The kit's own copy is revision 0.1.4,
+# which gives every input pin a capacitance range, so late paths see larger
+# loads and early paths smaller ones. The SRAMs come from the platform where
+# it holds them, else from the kit.
 lassign [dict get $corner_views $corner] stdcell_view sram_view
 set kit_libs  $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set flow_libs $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
-set liberties [list $flow_libs/sg13g2_stdcell_$stdcell_view.lib]
+set stdcell_dirs [dict create 0.1.3 $flow_libs 0.1.4 $kit_libs/sg13g2_stdcell/lib]
+if {![dict exists $stdcell_dirs $revision]} {
+  stop "unknown standard-cell revision $revision"
+}
+set stdcell_lib [dict get $stdcell_dirs $revision]/sg13g2_stdcell_$stdcell_view.lib
+
+# The file must carry the revision asked for, so that a kit or platform
+# update cannot change the reading unnoticed
+set found_revision ""
+if {[file readable $stdcell_lib]} {
+  set stream [open $stdcell_lib]
+  for {set count 0} {$count < 100 && [gets $stream line] >= 0} {incr count} {
+    if {[regexp {revision\s*:\s*"\$Revision:\s*(\S+)\s*\$"} $line -> found_revision]} break
+  }
+  close $stream
+}
+if {$found_revision ne $revision} {
+  stop "$stdcell_lib is revision '$found_revision', not $revision"
+}
+puts "flat_timing: standard cells revision $revision from $stdcell_lib"
+
+set liberties [list $stdcell_lib]
 foreach sram $srams {
   set view ${sram}_$sram_view.lib
   if {[file exists $flow_libs/$view]} {
@@ -113,9 +144,13 @@ foreach sram $srams {
   }
 }
 
-set inputs [concat $liberties [list $top_netlist $pfb_netlist $pfb_spef $sdc_file]]
-if {!$develop} {
-  lappend inputs $top_spef
+if {$level eq "top"} {
+  set inputs [concat $liberties [list $top_netlist $pfb_netlist $pfb_spef $sdc_file]]
+  if {!$develop} {
+    lappend inputs $top_spef
+  }
+} else {
+  set inputs [concat $liberties [list $pfb_netlist $pfb_spef $pfb_sdc]]
 }
 foreach file $inputs {
   if {![file readable $file]} {
@@ -131,11 +166,17 @@ foreach liberty $liberties {
   read_liberty $liberty
 }
 read_verilog $pfb_netlist
-read_verilog $top_netlist
+if {$level eq "top"} {
+  read_verilog $top_netlist
+  set design bfn_top
+} else {
+  set design bfn_pfb
+  set partitions {}
+}
 
 # A missing module or cell must stop the run, so nothing is made a black box
-if {[catch {link_design -no_black_boxes bfn_top} linked] || !$linked} {
-  stop "bfn_top does not link, a module or cell is missing"
+if {[catch {link_design -no_black_boxes $design} linked] || !$linked} {
+  stop "$design does not link, a module or cell is missing"
 }
 
 foreach partition $partitions {
@@ -152,7 +193,11 @@ foreach partition $partitions {
 # Parasitics
 # ----------------------------------------------------------------------------
 
-if {$develop && ![file readable $top_spef]} {
+if {$level eq "partition"} {
+  if {![read_spef $pfb_spef]} {
+    stop "cannot read $pfb_spef"
+  }
+} elseif {$develop && ![file readable $top_spef]} {
   puts "flat_timing: development run, the top's nets have no parasitics"
 } elseif {![read_spef $top_spef]} {
   stop "cannot read $top_spef"
@@ -188,16 +233,16 @@ foreach line [split $annotation "\n"] {
   if {$pin ne "NULL" && ![$pin is_top_level_port]
       && [llength [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction==input"]] == 0
       && [llength [get_ports -quiet -of_objects [get_nets -of_objects [get_pins $name]]]] == 0} continue
-  dict incr unannotated [expr {[string match u_pfb?/* $name] ? "partition" : "top"}]
+  dict incr unannotated [expr {$level eq "partition" || [string match u_pfb?/* $name] ? "partition" : "top"}]
   if {[incr listed] <= 10} {
     puts "flat_timing: no parasitics at $name"
   }
 }
 puts "flat_timing: drivers without parasitics: top [dict get $unannotated top],\
   partitions [dict get $unannotated partition]; partly annotated $partial"
-dict for {level count} $unannotated {
-  if {$count && !($develop && $level eq "top")} {
-    fail "$count drivers of the $level without parasitics"
+dict for {side count} $unannotated {
+  if {$count && !($develop && $side eq "top")} {
+    fail "$count drivers of the $side without parasitics"
   }
 }
 
@@ -240,14 +285,20 @@ proc top_registers_only {command code result operation} {
     return $kept
   }
 }
-trace add execution source leave top_registers_only
 
-set ::SIGNOFF_MODE      $mode
-set ::clock_tree_built  1
-source $sdc_file
-trace remove execution source leave top_registers_only
-if {[info commands ::clock_arrival::all_latencies] eq ""} {
-  stop "the SDC did not source the port-budget helper"
+set ::clock_tree_built 1
+if {$level eq "top"} {
+  trace add execution source leave top_registers_only
+  set ::SIGNOFF_MODE $mode
+  source $sdc_file
+  trace remove execution source leave top_registers_only
+  if {[info commands ::clock_arrival::all_latencies] eq ""} {
+    stop "the SDC did not source the port-budget helper"
+  }
+} else {
+  # The partition's SDC takes its mode from the environment only
+  set ::env(SIGNOFF_MODE) $mode
+  source $pfb_sdc
 }
 set_propagated_clock [all_clocks]
 
@@ -273,8 +324,11 @@ foreach partition $partitions {
     }
   }
 }
-set crossings [list "into a partition" $boundary_in "out of a partition" $boundary_out \
-                 "scan ports" $boundary_scan]
+set crossings {}
+if {$level eq "top"} {
+  set crossings [list "into a partition" $boundary_in "out of a partition" $boundary_out \
+                   "scan ports" $boundary_scan]
+}
 
 set figures {}
 foreach side {max min} {
@@ -399,8 +453,8 @@ if {$develop} {
   fail "development run without the top's SPEF"
 }
 if {[llength $failures]} {
-  puts "FAIL $corner $mode: [join $figure_line {, }]"
+  puts "FAIL $session: [join $figure_line {, }]"
   exit 1
 }
-puts "PASS $corner $mode: [join $figure_line {, }]"
+puts "PASS $session: [join $figure_line {, }]"
 exit 0

@@ -63,3 +63,26 @@ export SDC_SOURCE             = $(SDC_FILE)
 
 # Plain fillers only, because IHP decap cells break M1.b
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# Sign-off reads the one extraction with the capacitance scaled per corner,
+# in one of its SDC modes. The final report does the same (final_rc.tcl),
+# so its slack reads as sign-off's (runs/top_correlation.rst).
+export PRE_FINAL_REPORT_TCL = $(COMMON_DIR)/final_rc.tcl
+export FINAL_RC_SCALE       = slow 1.12 fast 0.88
+export FINAL_REPORT_MODE    = func
+
+# ----------------------------------------------------------------------------
+# Repair Liberty
+# ----------------------------------------------------------------------------
+
+# The kit's standard-cell Liberty (revision 0.1.4) gives every input pin a
+# capacitance range around the value of the platform's copy (0.1.3), and
+# deep arithmetic paths read up to 0.33 ns slower with it, hold paths
+# faster (runs/liberty_revision.rst). Every repair after synthesis reads the
+# kit's slow and fast views, so that both levels close under both
+# revisions. Synthesis keeps the platform's typical view.
+STDCELL_KIT_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+export SLOW_LIB_FILES = $(STDCELL_KIT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(STDCELL_KIT_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(ADDITIONAL_FAST_LIBS)

@@ -42,6 +42,8 @@ foreach bterm [$block getBTerms] {
   incr diodes
 }
 
+source [file join [file dirname [info script]] .. common sram_diodes.tcl]
+
 global_connect
 detailed_placement
 check_placement -verbose

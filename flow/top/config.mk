@@ -47,6 +47,10 @@ export FLOORPLAN_MARGIN    = 60
 export FLOORPLAN_CHANNEL   = 40
 export FLOORPLAN_SPINE_MIN = 185
 
+# Outline frozen with the RTL
+export TOP_DIE_WIDTH  = 5470.08
+export TOP_DIE_HEIGHT = 2735.04
+
 export PRE_FLOORPLAN_TCL  = $(TOP_DIR)/die_area.tcl
 export POST_FLOORPLAN_TCL = $(TOP_DIR)/floorplan.tcl
 export IO_CONSTRAINTS     = $(TOP_DIR)/io.tcl
@@ -94,10 +98,22 @@ export PRE_CTS_TCL      = $(TOP_DIR)/pre_cts.tcl
 export CLOCK_TRUNK_STEP = 250
 export CTS_ARGS         = -repair_clock_nets -distance_between_buffers 200 -balance_levels
 
+# pre_cts.tcl clusters each tap's registers by location, at most
+# CTS_CLUSTER_SIZE within this span, and a cluster wider than
+# CLOCK_CLUSTER_LARGE (half-perimeter) gets a buf_8 in place of a buf_4
+export CLOCK_CLUSTER_SPAN  = 100
+export CLOCK_CLUSTER_LARGE = 80
+
 # post_cts.tcl balances the taps and hangs the SRAM clock pins on the tree
 # this far ahead of its median register
 export POST_CTS_TCL     = $(TOP_DIR)/post_cts.tcl
 export SRAM_CLOCK_LEAD  = 0.9
+
+# Partition clock pins hang on the tree this far ahead of its median
+# register. The stock tree left them 0.6 to 0.9 ns ahead before the
+# registers were clustered, and at 0.6 ns the partitions' scan outputs
+# missed their port budget by 0.19 ns (run top_cts_14).
+export PARTITION_CLOCK_LEAD = 0.85
 
 # A leaf net whose registers spread wider than this is split in post_cts.tcl
 export CLOCK_LEAF_SPAN  = 400
@@ -116,8 +132,9 @@ export CAP_MARGIN          = 40
 export SLEW_MARGIN         = 20
 
 # Sign-off read setup 0.37 ns and hold 0.15 ns worse than the flow's final
-# report on the routed top (run top_signoff_1), so the repair at global
-# routing keeps that much margin.
+# report on the routed top (run top_signoff_1). Part of that was sign-off's
+# capacitance scaling, which the final report now applies too, but the
+# repair at global routing still works on estimates and keeps the margin.
 export SETUP_SLACK_MARGIN  = 0.35
 export HOLD_SLACK_MARGIN   = 0.15
 
@@ -133,22 +150,23 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 4
 # ECO
 # ============================================================================
 
-# Repair on the routed database (eco.tcl). Sign-off read a path 0.4 ns
-# worse than the flow's own extraction after an ECO with 0.3 ns of margin,
-# and two SRAM BIST enables at 1.07 ns of slew against 1 ns (run top_eco_3),
-# so the ECO keeps these margins.
-export ECO_SETUP_MARGIN = 0.5
+# Repair on the routed database (eco.tcl), on the final report's extraction
+# with the capacitance scaled per corner as sign-off reads it. Before that
+# scaling, sign-off read paths 0.4 ns worse than the ECO saw and the ECO
+# carried 0.5 ns of setup margin (run top_eco_3). The margin below keeps the
+# same target on the scaled extraction.
+export ECO_SETUP_MARGIN = 0.35
 export ECO_HOLD_MARGIN  = 0.1
 export ECO_SLEW_MARGIN  = 35
 export ECO_CLOCK_REACH  = 400
 
-# SRAM inputs (Liberty limit 0.595 ns) are checked on the final report's
-# extraction after the ECO (eco_slew.tcl). Sign-off read 0.700 ns where the
-# flow's extraction gave 0.631 ns (run top_signoff_6), so the bar keeps 20 %
-# of the limit.
-export ECO_SRAM_SLEW = 0.476
+# SRAM inputs (Liberty limit 0.595 ns) are checked on the scaled extraction
+# after the ECO (eco_slew.tcl). The bar keeps 11 % of the limit for the
+# reroute that follows.
+export ECO_SRAM_SLEW = 0.53
 
-# Register clock pins on the same extraction. The flow's slow corner read
-# 0.233 ns where sign-off read 209.9 ps at the typical corner (make signoff
-# at deeb34d), so 150 ps at typical is about 0.167 ns here.
+# Register clock pins on the same extraction at the slow corner. The flow's
+# slow corner read 0.233 ns without the scaling where sign-off read 209.9 ps
+# at the typical corner (make signoff at deeb34d), so 0.16 ns keeps the
+# 150 ps bar at typical with room to spare.
 export ECO_CLOCK_SLEW = 0.16

@@ -43,6 +43,12 @@ set die_width       [expr {1.5 * $hub_west}]
 
 # The die is 2:1, and the spine takes what the two rows leave.
 set die_height   [expr {$die_width / 2.0}]
+
+# The outline is frozen with the RTL, so a partition of another size stops here
+if {abs($die_width - $::env(TOP_DIE_WIDTH)) > 0.005 || abs($die_height - $::env(TOP_DIE_HEIGHT)) > 0.005} {
+    error [format "die_area.tcl: die %.3f x %.3f um differs from the frozen %s x %s um" \
+               $die_width $die_height $::env(TOP_DIE_WIDTH) $::env(TOP_DIE_HEIGHT)]
+}
 set spine_height [expr {$die_height - 2 * ($margin + $partition_height)}]
 if {$spine_height < $::env(FLOORPLAN_SPINE_MIN)} {
     error [format "die_area.tcl: spine of %.2f um is below %s um" \

@@ -19,7 +19,7 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final_$corner.spef
 }
 puts "eco.tcl: before the repair"
 report_worst_slack -max
@@ -172,12 +172,19 @@ check_placement -verbose
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt \
   -or_seed $::env(OR_SEED) -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
+# A diode beside the gate did not cure a long Metal2 run into a scan input
+# after three rounds (run top_eco_10), so the later rounds hop the wire up a
+# layer instead.
 for {set round 0} {$round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas]} {incr round} {
-  repair_antennas
+  if {$round < 2} {
+    repair_antennas
+  } else {
+    repair_antennas -jumper_only
+  }
   detailed_route {*}$route_args
 }
-if {[check_antennas]} {
-  utl::error FLW 981 "Antenna violations remain after the ECO's routing."
+if {[check_antennas -verbose -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log]} {
+  utl::error FLW 981 "Antenna violations remain after the ECO's routing (6_0_eco_antennas.log)."
 }
 
 filler_placement $::env(FILL_CELLS)

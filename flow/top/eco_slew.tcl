@@ -27,7 +27,7 @@ load_design 6_final.odb 6_final.sdc
 set_propagated_clock [all_clocks]
 
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final_$corner.spef
 }
 
 set block   [ord::get_db_block]

@@ -151,63 +151,70 @@ utl::info FLW 974 [format "Clock arrival at %d registers of clk: %.2f to %.2f ns
   [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] $leaf_median]
 
 # ----------------------------------------------------------------------------
-# SRAM clocks
+# SRAM and partition clocks
 # ----------------------------------------------------------------------------
 
-# Each SRAM clock pin goes to the nearest tree buffer whose output is
-# SRAM_CLOCK_LEAD ahead of the median leaf, since the read data needs the
-# time and the address and write data have ns to spare.
-set lead $::env(SRAM_CLOCK_LEAD)
-set ::sram_clock_nets [dict create]
-foreach entry $::sram_clock_pins {
-  lassign $entry inst_name pin_name net_name
-  set inst  [$block findInst $inst_name]
-  set iterm [$inst findITerm $pin_name]
-  set root  [$block findNet $net_name]
-  lassign [$iterm getAvgXY] found pin_x pin_y
+# Each pin goes to the nearest tree buffer whose output is the given lead
+# ahead of the median leaf, through a buffer of its own beside the pin that
+# keeps the long wire off the pin's slew. An SRAM's read data needs the time,
+# and its address and write data have ns to spare. A partition's own tree
+# takes 1.3 to 1.6 ns, so its clock pin comes about half of that early.
+set buffer [[ord::get_db] findMaster sg13g2_buf_16]
+proc hang_clock_pins {block buffer pins lead leaf_median prefix} {
+  set local_nets [dict create]
+  foreach entry $pins {
+    lassign $entry inst_name pin_name net_name
+    set inst  [$block findInst $inst_name]
+    set iterm [$inst findITerm $pin_name]
+    lassign [$iterm getAvgXY] found pin_x pin_y
 
-  set best ""
-  set best_distance 1e12
-  foreach candidate [$block getInsts] {
-    if {![string match clkbuf_* [$candidate getName]]} {
-      continue
+    set best ""
+    set best_distance 1e12
+    foreach candidate [$block getInsts] {
+      if {![string match clkbuf_* [$candidate getName]]} {
+        continue
+      }
+      set arrival [get_property [get_pins [$candidate getName]/X] arrival_max_rise]
+      if {$arrival eq "" || [get_full_name [lindex [get_property [get_pins [$candidate getName]/X] clocks] 0]] ne "clk"} {
+        continue
+      }
+      if {$arrival < $leaf_median - $lead - 0.15 || $arrival > $leaf_median - $lead + 0.15} {
+        continue
+      }
+      lassign [$candidate getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$distance < $best_distance} {
+        set best $candidate
+        set best_distance $distance
+      }
     }
-    set arrival [get_property [get_pins [$candidate getName]/X] arrival_max_rise]
-    if {$arrival eq "" || [get_full_name [lindex [get_property [get_pins [$candidate getName]/X] clocks] 0]] ne "clk"} {
-      continue
+    if {$best eq ""} {
+      utl::error FLW 972 "No register tree buffer $lead ns ahead of the leaves for $inst_name/$pin_name."
     }
-    if {$arrival < $leaf_median - $lead - 0.15 || $arrival > $leaf_median - $lead + 0.15} {
-      continue
+
+    if {![dict exists $local_nets $inst_name]} {
+      set index [dict size $local_nets]
+      set net [[$best findITerm X] getNet]
+      set local [odb::dbInst_create $block $buffer "${prefix}_clock_buffer_$index"]
+      $local setLocation [expr {$pin_x - [$buffer getWidth] / 2}] $pin_y
+      $local setPlacementStatus PLACED
+      set local_net [odb::dbNet_create $block "${prefix}_clock_$index"]
+      $local_net setSigType CLOCK
+      [$local findITerm A] connect $net
+      [$local findITerm X] connect $local_net
+      dict set local_nets $inst_name $local_net
     }
-    lassign [$candidate getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best_distance} {
-      set best $candidate
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    utl::error FLW 972 "No register tree buffer $lead ns ahead of the leaves for $inst_name/$pin_name."
-  }
-  # A buffer of its own beside each SRAM keeps the long wire off its clock
-  # pins' slew, and so off their hold time
-  if {![dict exists $::sram_clock_nets $inst_name]} {
+    $iterm connect [dict get $local_nets $inst_name]
     set net [[$best findITerm X] getNet]
-    set local [odb::dbInst_create $block $buffer "sram_clock_buffer_[dict size $::sram_clock_nets]"]
-    $local setLocation [expr {$pin_x - [$buffer getWidth] / 2}] $pin_y
-    $local setPlacementStatus PLACED
-    set local_net [odb::dbNet_create $block "sram_clock_[dict size $::sram_clock_nets]"]
-    $local_net setSigType CLOCK
-    [$local findITerm A] connect $net
-    [$local findITerm X] connect $local_net
-    dict set ::sram_clock_nets $inst_name $local_net
+    utl::info FLW 973 [format "%s/%s on %s, %.0f um away, %.2f ns ahead of the median leaf" \
+      $inst_name $pin_name [$net getName] [ord::dbu_to_microns $best_distance] \
+      [expr {$leaf_median - [get_property [get_pins [$best getName]/X] arrival_max_rise]}]]
   }
-  $iterm connect [dict get $::sram_clock_nets $inst_name]
-  set net [[$best findITerm X] getNet]
-  utl::info FLW 973 [format "%s/%s on %s, %.0f um away, %.2f ns ahead of the median leaf" \
-    $inst_name $pin_name [$net getName] [um $best_distance] \
-    [expr {$leaf_median - [get_property [get_pins [$best getName]/X] arrival_max_rise]}]]
 }
+
+hang_clock_pins $block $buffer $::sram_clock_pins $::env(SRAM_CLOCK_LEAD) $leaf_median sram
+hang_clock_pins $block $buffer $::partition_clock_pins $::env(PARTITION_CLOCK_LEAD) $leaf_median partition
+detailed_placement
 
 estimate_parasitics -placement
 source [file join [file dirname [info script]] .. common post_cts.tcl]

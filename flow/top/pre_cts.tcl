@@ -38,6 +38,23 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 971 "SRAM clock pins taken off the tree: [llength $::sram_clock_pins]"
 
+# The partitions' clock pins go the same way. Built together with the
+# register clusters, the tree put them level with the clusters, so their
+# own 1.3 to 1.6 ns of tree came on top of the registers' arrival.
+set ::partition_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "bfn_pfb"} {
+    continue
+  }
+  set iterm [$inst findITerm clk]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    continue
+  }
+  lappend ::partition_clock_pins [list [$inst getName] clk [[$iterm getNet] getName]]
+  $iterm disconnect
+}
+utl::info FLW 981 "Partition clock pins taken off the tree: [llength $::partition_clock_pins]"
+
 # ----------------------------------------------------------------------------
 # Regions
 # ----------------------------------------------------------------------------
@@ -98,6 +115,76 @@ foreach region {spine hub} sinks [list $spine_sinks $hub_sinks] {
   lappend ::clock_taps $region $tap
   utl::info FLW 975 [format "Clock tap %s at (%.0f, %.0f) um with %d sinks" \
     $region [um $x] [um $y] [llength $sinks]]
+}
+
+# ----------------------------------------------------------------------------
+# Register clusters
+# ----------------------------------------------------------------------------
+
+# The tree builder hung dense groups of spine registers on leaf buffers 700 to
+# 940 um away once the leaves near them were full, and their clock pins saw
+# 210 ps of slew at the typical corner (make_signoff_1). Each region's
+# registers, and those of fclk and tck, are therefore split by location into
+# clusters of at most CTS_CLUSTER_SIZE within CLOCK_CLUSTER_SPAN, each driven
+# by a buffer at its middle, and the tree is built over the cluster buffers.
+proc split_cluster {items size span} {
+  set xs [lsort -real [lmap item $items {lindex $item 1}]]
+  set ys [lsort -real [lmap item $items {lindex $item 2}]]
+  set width  [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if {[llength $items] <= 1 || ([llength $items] <= $size && max($width, $height) <= $span)} {
+    return [list $items]
+  }
+  set axis   [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -real -index $axis $items]
+  set half   [expr {[llength $sorted] / 2}]
+  return [concat [split_cluster [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+                 [split_cluster [lrange $sorted $half end] $size $span]]
+}
+
+set cluster_size $::env(CTS_CLUSTER_SIZE)
+set cluster_span $::env(CLOCK_CLUSTER_SPAN)
+set clusters 0
+foreach region {spine hub fclk tck} {
+  if {$region in {spine hub}} {
+    set tap_net [[[dict get $::clock_taps $region] findITerm X] getNet]
+  } else {
+    set tap_net [$block findNet $region]
+  }
+  set registers {}
+  foreach iterm [$tap_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {![string match sg13g2_*df* [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend registers [list $iterm [um $x] [um $y]]
+  }
+  set sizes {}
+  foreach cluster [split_cluster $registers $cluster_size $cluster_span] {
+    set xs [lmap item $cluster {lindex $item 1}]
+    set ys [lmap item $cluster {lindex $item 2}]
+    set x  [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y  [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set extent [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set master [[ord::get_db] findMaster [expr {$extent > $::env(CLOCK_CLUSTER_LARGE) ? "sg13g2_buf_8" : "sg13g2_buf_4"}]]
+    set leaf [place_buffer $block $master "clock_cluster_$clusters" [dbu $x] [dbu $y]]
+    set net [odb::dbNet_create $block "clk_cluster_$clusters"]
+    $net setSigType CLOCK
+    [$leaf findITerm A] connect $tap_net
+    [$leaf findITerm X] connect $net
+    foreach item $cluster {
+      [lindex $item 0] disconnect
+      [lindex $item 0] connect $net
+    }
+    lappend sizes [llength $cluster]
+    incr clusters
+  }
+  utl::info FLW 980 [format "Clock clusters of %s: %d registers in %d clusters" \
+    $region [llength $registers] [llength $sizes]]
 }
 
 # ----------------------------------------------------------------------------

@@ -75,6 +75,8 @@ foreach net [$block getNets] {
   }
 }
 
+source [file join [file dirname [info script]] .. common sram_diodes.tcl]
+
 global_connect
 detailed_placement
 check_placement -verbose

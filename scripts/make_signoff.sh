@@ -1,0 +1,75 @@
+#!/usr/bin/env bash
+# ============================================================================
+# make_signoff.sh : both levels to GDS, sign-off and own checks
+# ============================================================================
+
+# Called by make signoff. Every step runs, its exit status goes to
+# build/checks/signoff.status, and the script fails at the end if any step
+# failed. Steps that need only the partition run beside the top's build.
+
+set -u
+cd "$(dirname "$0")/.."
+
+checks=build/checks
+status=$checks/signoff.status
+record=${SIGNOFF_RECORD:+--record}
+mkdir -p "$checks"
+rm -f "$status"
+git rev-parse --short=12 HEAD > "$checks/signoff.commit"
+if [ -n "$(git status --porcelain --untracked-files=no)" ]; then
+    sed -i 's/$/+modified/' "$checks/signoff.commit"
+fi
+
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    "$@" > "$checks/$name.log" 2>&1
+    local result=$?
+    echo "$name $result" >> "$status"
+    echo "$(date -u '+%H:%M') $name exit $result after $(( (SECONDS - start) / 60 )) min: $(tail -n 1 "$checks/$name.log")"
+    return $result
+}
+
+# ----------------------------------------------------------------------------
+# Partition
+# ----------------------------------------------------------------------------
+
+step build-pfb make --no-print-directory build-pfb
+
+partition_side() {
+    step signoff-pfb signoff run signoff/bfn_pfb.toml -j 4 $record --out build/signoff/bfn_pfb
+    step em-pfb make --no-print-directory em-pfb
+}
+partition_checks() {
+    for check in check-floorplan-pfb four-state column-path antenna-pfb; do
+        step "$check" make --no-print-directory "$check"
+    done
+}
+partition_side & side=$!
+partition_checks & early=$!
+
+# ----------------------------------------------------------------------------
+# Top
+# ----------------------------------------------------------------------------
+
+step build-top make --no-print-directory build-top
+step signoff-top signoff run signoff/bfn_top.toml -j 4 $record --out build/signoff/bfn_top & top=$!
+step antenna-top make --no-print-directory antenna-top & antenna=$!
+for check in tm2-top channels-top scan-sim netlist-sim; do
+    step "$check" make --no-print-directory "$check"
+done
+
+# ----------------------------------------------------------------------------
+# Checks on both sign-off runs
+# ----------------------------------------------------------------------------
+
+wait $side $early $top
+step em-top make --no-print-directory em-top
+step grid-report make --no-print-directory grid-report
+step flat-timing make --no-print-directory flat-timing
+wait $antenna
+
+echo
+cat "$status"
+! grep -qv ' 0$' "$status"
