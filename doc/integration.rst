@@ -1,54 +1,309 @@
 ..
    ===========================================================================
-   integration.rst : notes for chip integration of jijiga-bfn
+   integration.rst : chip integration datasheet of jijiga-bfn
    ===========================================================================
 
 ###############################
 jijiga-bfn integration notes
 ###############################
 
-1 Hand-off views
-================
+1 Block
+=======
 
-The block is delivered as the views listed in the following table. They
-are built by ``make signoff`` from a clean checkout, gathered by ``make
-handoff`` and not kept in the repository. The top's Liberty views are
-written from the flow's constraints, whose driving cell on the clock
-inputs adds its delay to every arc.
+``bfn_top`` is a hard block of 5,470.08 x 2,735.04 um in IHP SG13G2. It
+holds four placements of the partition ``bfn_pfb`` and three SRAMs of its
+own, and it runs at 138.24 MHz from one 1.2 V supply (1.08 V at the slow
+corner). Its signal pins lie on the west and east edges, and its supply
+enters at twelve landings on TopMetal2. The process monitor's keep-out
+takes the north-east ninth of the outline. The figures of this note come
+from the signed-off runs top_signoff_8 (layout top_eco_9) and pfb_signoff_3,
+and the grid figures from grid_peak125_1, unless a row names another run.
 
-================  ======================================  =============================
-View              File                                    Level
-================  ======================================  =============================
-GDS               build/handoff/bfn_top.gds               top, partitions included
-GDS               build/handoff/bfn_pfb.gds               partition
-LEF abstract      build/handoff/bfn_top.lef, bfn_pfb.lef  top and partition
-Liberty           build/handoff/*_{slow,fast,typ}.lib     one corner per file
-Netlist           build/handoff/bfn_top.v, bfn_pfb.v      final
-SPEF              build/handoff/*_{slow,fast}.spef        extracted
-SDC               flow/top/bfn_top.sdc                    by mode
-================  ======================================  =============================
-
-2 Placement in the chip
-=======================
-
-The column lanes enter on the west edge at the spine and the beam, TAP and
-scan ports leave on the east edge below the keep-out. The process monitor
-sits in the keep-out in the north-east corner, and nothing of the block
-crosses it on any layer through TopMetal2. The chip feeds each rail at six
-taps on TopMetal2 (specification, section 8.2), and the block's grid is
-sized for those taps only.
-
-3 Clocks and resets
-===================
-
-``clk`` and ``fclk`` are asynchronous. The chip must keep ``fclk``
-running while ``frst_n`` is released, and must hold each reset for its
-minimum length (interface specification, section 5.1). The TAP may run
-with the core in reset.
-
-4 Test
+2 Pins
 ======
 
-Scan has 11 chains. In scan shift ``test_mode`` and ``scan_en`` are 1 and
-``clk`` and ``fclk`` run at up to 20 MHz. The memory BIST runs at the core
-clock through the TAP and needs no chip pins beyond the TAP.
+2.1 Top level
+-------------
+
+The pins of the abstract (bfn_top.lef, written by ``make views-top``) are
+given in the following table by edge and layer. Both edges hold pins only
+in the spans given, and the north and south edges hold none.
+
+==============================================================  ======  ==========  ======  ==================
+Pins                                                            Edge    Layer       Count   Span, y (um)
+==============================================================  ======  ==========  ======  ==================
+``col_data`` (even pairs), ``col_valid``, ``clk``               west    Metal3      105     1,235.1 to 1,497.4
+``col_data`` (odd pairs), ``col_ctrl``, ``rst_n``               west    Metal5      105     1,235.1 to 1,497.4
+``beam_*``, ``fclk``, ``frst_n``, TAP, ``test_mode``,           east    Metal3      87      60.0 to 1,507.5
+``scan_en``, ``scan_in``, ``scan_out``
+``VDD``, ``VSS``                                                grid    TopMetal2   46, 45  whole die but the keep-out
+==============================================================  ======  ==========  ======  ==================
+
+The column pins form 105 pairs, one pin on Metal3 and one on Metal5 at the
+same height, six tracks (2.52 um) apart, lane by lane from south to north
+with ``clk`` and ``rst_n`` in the middle. The east pins were placed by the
+pin placer below the keep-out. The supply pins of the abstract are the 24
+um TopMetal2 straps and the 20 um rings of the south and north margins,
+and the supply must enter at the landings of section 6 only.
+
+2.2 Partition
+-------------
+
+``bfn_pfb`` (1,753.44 x 1,168.02 um) has its 146 signal pins on the north
+edge on Metal4, the edge that faces the spine in R0. Its supply pins are
+vertical TopMetal1 straps, 3 um wide (54 for VDD, 55 for VSS), which the
+top joins from TopMetal2 at every crossing.
+
+3 Timing
+========
+
+3.1 Clocks
+----------
+
+The clocks and their sources are given in the following table. The mean
+arrival is the clock latency from the pin to the block's registers, as
+the sign-off runs measured it at the slow, typical and fast corners.
+
+=========  ==========  ============  ========  ===============  ===========================
+Clock      Pin         Frequency     Source    Shift mode       Mean arrival (ns)
+=========  ==========  ============  ========  ===============  ===========================
+``clk``    west, M3    138.24 MHz    core      50 ns            3.85, 2.45, 1.70
+``fclk``   east, M3    122.88 MHz    framer    50 ns            0.66, 0.42, 0.27
+``tck``    east, M3    10 MHz        tester    100 ns           0.86, 0.53, 0.35
+=========  ==========  ============  ========  ===============  ===========================
+
+The three clocks are asynchronous to each other. Every crossing goes
+through a synchronizer or is qualified by one (specification, section 6.3),
+and the SDC bounds each crossing to 7.0 ns with no hold check. ``fclk``
+must keep running while ``frst_n`` is released. Each partition's clock
+pin adds 1.30 to 1.62 ns of its own tree at the slow corner, which the
+top's tree allows for.
+
+3.2 Port budgets
+----------------
+
+The block assumes the port budgets of the following table, in the func and
+mbist modes and, for the functional ports, also in shift. Every input is
+driven by ``sg13g2_buf_2`` and every output drives 20 fF. The delays are
+counted from the block's mean clock arrival, through a reference register
+near the mean (``-reference_pin`` in the SDC), so the chip's budget starts
+at the clock as the block's registers see it.
+
+===================================  ==========  ========  ==============  =============
+Ports                                Direction   Clock     Max (ns)        Min (ns)
+===================================  ==========  ========  ==============  =============
+``col_data``, ``col_valid``,         input       ``clk``   2.9             0.0
+``col_ctrl``
+``beam_data``, ``beam_idx``,         output      ``fclk``  4.1             0.0
+``beam_valid``
+``tms``, ``tdi``                     input       ``tck``   45.0            0.0
+``tdo``                              output      ``tck``   45.0            0.0
+``scan_in``, ``scan_out`` 0 to 9     both        ``clk``   40% of period   0.0
+``scan_in``, ``scan_out`` 10         both        ``fclk``  40% of period   0.0
+``rst_n``, ``frst_n``, ``trst_n``    input       none      7.0 (path)      not checked
+===================================  ==========  ========  ==============  =============
+
+Forty percent of the period is 2.89 ns on ``clk`` and 3.26 ns on ``fclk``
+in func, and 20 ns in shift. The partition assumes 70% of the period
+outside itself on every registered port and 50% on ``rst_n``,
+``test_mode`` and ``scan_en``, with the same driver and load.
+
+3.3 Resets
+----------
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer in its own domain. The minimum lengths are given in the
+following table in cycles of a running clock of that domain.
+
+==========  ====================  ===================================================
+Reset       Minimum length        Effect
+==========  ====================  ===================================================
+``rst_n``   16 ``clk`` cycles     core, tables and status cleared, BIST aborted
+``frst_n``  16 ``fclk`` cycles    beam lanes to 0, FIFO writes stop
+``trst_n``  2 ``tck`` cycles      TAP in Test-Logic-Reset with IDCODE selected
+==========  ====================  ===================================================
+
+The TAP may run while the core is in reset. In test mode the reset
+synchronizers pass the reset pins straight through, so the pins must be
+held inactive during scan shift.
+
+4 Keep-out
+==========
+
+The keep-out spans 3,646.72, 1,823.36 to 5,470.08, 2,735.04 um and is
+reserved for the chip's process monitor. The block has no shape in it on
+any layer through TopMetal2, and no supply tap lies in or beside it. The
+chip must not route its own supply or signals over the rest of the block,
+and in the keep-out it may place only the monitor and its connections.
+Note that the abstract's obstructions cover the whole outline, keep-out
+included, so the monitor cannot be placed against the abstract as it
+stands (section 9).
+
+5 Test
+======
+
+5.1 Scan
+--------
+
+The ``clk`` and ``fclk`` domains have full scan on 11 chains, each on its
+own ``scan_in`` and ``scan_out`` pin. The TAP's flops stay functional. The
+chains are given in the following table (``make scan-sim`` on top_eco_9).
+
+===========  ==========  ===========  =====================================
+Chains       Clock       Length       Owner
+===========  ==========  ===========  =====================================
+0 to 7       ``clk``     4,144/4,145  two per partition
+8, 9         ``clk``     1,593        top
+10           ``fclk``    108          top, ``fclk`` domain
+===========  ==========  ===========  =====================================
+
+The 36,450 scan flops shift through in 4,273 cycles at 50 ns. The test
+controls are given in the following table.
+
+=============  ==============  ==============  ===============================
+Mode           ``test_mode``   ``scan_en``     Clocks
+=============  ==============  ==============  ===============================
+func           0               0               as in section 3.1
+mbist          0               0               as func, BIST started by TAP
+shift          1               1               ``clk``, ``fclk`` at 50 ns
+=============  ==============  ==============  ===============================
+
+Both controls are static within a mode. Clock gates take their test enable
+from ``scan_en``.
+
+5.2 TAP
+-------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register that
+captures 0101. Test-Logic-Reset selects IDCODE. The instructions are given
+in the following table, and unlisted codes select BYPASS.
+
+=======  ================  ==============  ======
+Code     Instruction       Data register   Length
+=======  ================  ==============  ======
+0000     EXTEST            bypass          1
+0001     IDCODE            identification  32
+0010     SAMPLE/PRELOAD    bypass          1
+1000     MBIST_CTRL        BIST control    2
+1001     MBIST_STATUS      BIST status     16
+1010     CFG_STATUS        table status    16
+1111     BYPASS            bypass          1
+=======  ================  ==============  ======
+
+The identification register holds 0x1B4F0001. The block has no
+boundary-scan cells. A BIST run covers all 15 SRAMs and takes about 2,700
+``clk`` cycles, and it needs no chip pins beyond the TAP. The registers
+are described in the interface specification, section 6.
+
+6 Supply
+========
+
+Each rail enters at six package-fed taps on TopMetal2, a VDD and a VSS
+landing side by side (specification, section 8.2), and the grid is sized
+for these taps only. The peak workload draws 303.35 mW at the slow corner
+(top_signoff_8), which is 280.88 mA a rail at 1.08 V and 351.1 mA at 1.25
+times peak. Its share by tap is given in the following table (grid_peak125_1).
+
+=====  ====================  ====================  ==================  =========  ===========
+Tap    VDD landing (um)      VSS landing (um)      TopMetal2, TopVia2  Peak (mA)  x 1.25 (mA)
+=====  ====================  ====================  ==================  =========  ===========
+S1     1,367.52, 20.48       1,367.52, 45.48       20 um, 160 cuts     11.8       14.8
+S2     2,735.04, 20.48       2,735.04, 45.48       20 um, 120 cuts     8.4        10.5
+S3     4,102.56, 20.48       4,102.56, 45.48       20 um, 60 cuts      92.5       115.7
+N1     1,367.52, 2,712.46    1,367.52, 2,687.46    20 um, 160 cuts     18.8       23.5
+W1     22.00, 915.48         45.00, 885.48         24 um, 120 cuts     69.5       86.8
+W2     22.00, 1,815.48       45.00, 1,845.48       24 um, 120 cuts     84.5       105.7
+=====  ====================  ====================  ==================  =========  ===========
+
+The landing is the centre of the square that sign-off feeds, and the
+current is the larger of the two rails. The TopVia2 count is that of
+the arrays under the landing or, for S1, S2 and N1, of the nearest array
+on each side along the ring. At 1.25 times peak the static drop of VDD, the
+worse rail, is 0.873% of the supply at the top and 0.047% in the
+partition, 0.920% together against the 2% of the specification, and the worst grid shape carries
+30.1% of its DC limit against the bar of 70% (grid_peak125_1). The chip's
+own drop from the package to the landings is not part of these figures.
+
+7 Views
+=======
+
+The hand-off views are built by ``make signoff`` and gathered by ``make
+handoff`` into build/handoff with a manifest (file, size, SHA-256,
+producing run and commit). The target stops if a view is missing, older
+than the database it comes from, or not the one that sign-off read. The
+views are listed in the following table.
+
+================================  ===============================================================
+File                              Made by
+================================  ===============================================================
+``bfn_top.gds``, ``bfn_pfb.gds``  the flow's final stage (the top's after its ECO stage)
+``bfn_top.lef``                   ``make views-top``, OpenROAD's abstract of the final database
+``bfn_pfb.lef``                   ``make views-pfb``, abstract of the final database
+``*_slow/typ/fast.lib``           write_timing_model on the final database, one corner a session
+``bfn_top.v``, ``bfn_pfb.v``      final netlists of the flow
+``*_slow.spef``, ``*_fast.spef``  sign-off's extraction of each level
+``*_func/mbist/shift.sdc``        write_sdc after each level's SDC was read for the mode
+``grid_report.*``                 scripts/grid_report.py on both sign-off runs
+``netlist_sim/*.log``             BIST and TAP runs of the final netlists (``make netlist-sim``)
+================================  ===============================================================
+
+Each SDC is written at the slow corner with the sign-off extraction read
+and the clocks propagated, so it holds the mode's case analysis and plain
+values and can be read without the project's environment. The func and
+mbist files are identical. The reference register of the port budgets is
+picked at the slow corner, and sign-off picks its own at each corner
+(for the partition, another register at the fast corner). The top's Liberty views were written
+from the flow's constraints, whose driving cell on the clock inputs adds
+its delay to every arc.
+
+8 Model basis
+=============
+
+Some figures rest on models that do not cover every corner or every
+shape, as given in the following table.
+
+==========================================  ==================================================
+Figures                                     Basis
+==========================================  ==================================================
+Slow and fast SPEF, every sign-off timing   one extraction with the kit's single (typical)
+figure, the Liberty views' arcs             rule file, scaled to 1.12 and 0.88 of its
+                                            capacitance for the slow and fast corners
+Static drop and grid current                the SRAMs' LEF abstracts: the solution ends at
+                                            their Metal4 supply bars
+Power, and so the tap currents              the SRAMs' Liberty tables (a fixed energy per
+                                            access) and the workload run without cell delays
+SRAM timing at the fast corner              the kit's fast view at -55 C against -40 C for
+                                            the standard cells
+Top-level drop                              each partition as its abstract with its own
+                                            run's 58.66 mW at its TopMetal1 pins
+==========================================  ==================================================
+
+9 Open items
+============
+
+The items that integration must still check are given in the following
+table. The first five are the open items of the sign-off record.
+
+====================  ==================================================================
+Item                  What remains
+====================  ==================================================================
+Whole rebuild         no ``make signoff`` has been run at commit 11e54e0, whose repair
+                      of the register clock pins passed only a partial run. The views
+                      of this note come from stage-by-stage runs
+Antenna ratios        9 nets reach 200.2 to 236.0 without a diode when no credit is given
+                      for a driver joined only by a higher metal (7 inside ``bfn_pfb``,
+                      2 at ``u_cti.u_ctin.u_mem`` inputs). Sign-off and the kit's deck
+                      pass them
+Liberty revision      the kit's cell Liberty 0.1.4 reads the partition's MAC path
+                      0.018 ns short of setup at the slow corner. The block is closed
+                      against the platform's 0.1.3
+Partition size        35,524 logic cells against a ceiling of 34,000
+BIST abort            a core reset in mid-BIST is shown by a passing BIST run only, not
+                      by the wrappers' idle-cycle assertion
+Antenna data          neither abstract carries antenna figures, so the chip's antenna
+                      check must read the GDS at the block's pins
+Keep-out              the abstract's obstructions cover the keep-out, which must be cut
+                      out before the monitor is placed
+Chip supply           the drop from the package to the landings, and the package
+                      itself, are outside the block's 2%
+====================  ==================================================================

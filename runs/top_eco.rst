@@ -51,6 +51,10 @@ top_eco_9   top_final_12, 0.5 ns     +0.42 ns      +0.369 ns     none: SIGNOFF P
                                                                  hold +0.080 ns)
 ==========  =======================  ============  ============  ======================================
 
+The run on top_eco_3 was judged by sign-off's slack, electrical and clocks
+checks only. Its hold read +0.063 ns, and clocks still failed on the leaf
+clock slew of top_signoff_2.
+
 In top_eco_4 the setup repair removed a buffer after the first slew
 repair, so the stage repairs slew again after setup. In top_eco_5 that did
 not help: legalizing had moved a wire buffer ``sg13g2_buf_1`` 250 um away
