@@ -73,3 +73,11 @@ top_signoff_8,bfn_top,signoff,0.369,,0.080,,0,498329,whole run with --record on 
 make_signoff_1,both,signoff,0.313,,0.069,,0,494448,make signoff from a clean checkout of deeb34d with the top failing clocks (209.9 ps) and record
 top_eco_ck,bfn_top,6_final,,,,,0,,eco_slew.tcl with the register clock pin check put 4 clock buffers on the make_signoff_1 top
 top_ck_timing,bfn_top,signoff,0.324,,0.069,,0,,partial sign-off of clocks slack electrical and routing on top_eco_ck with all four passing
+top_cts_13,bfn_top,4_cts,-0.403,-0.969,0.150,,,,register clusters with the partitions on the tree: scan_out from u_pfb2 misses
+top_cts_14,bfn_top,4_cts,-0.194,-0.388,0.150,,,,partition clock pins hung 0.7 ns ahead: scan_out[5] still short
+top_cts_15,bfn_top,4_cts,-0.099,-0.099,0.148,,,,lead 0.85 ns and fclk tck clusters: no register clock pin over 150 ps
+top_grt_15,bfn_top,5_1_grt,-0.151,,,0,,,global route of top_cts_15 with 138 hold buffers and no overflow
+top_eco_10,bfn_top,6_final,,,,,,,ECO on top_cts_15 stopped: one scan input net over the Metal2 ratio after 4 diode rounds
+top_eco_11,bfn_top,6_final,0.023,,0.069,,,,ECO again with jumper rounds: antennas clean and final report in func mode
+pfb_final_dio,bfn_pfb,6_final,0.236,,0.018,,,,SRAM input diodes on the clean rebuild's tree: final report in func mode
+pfb_antenna_dio,bfn_pfb,antenna,,,,,,,strict antenna check on pfb_final_dio: 2 nets over 200 at the turned SRAM (218.8 and 200.8)

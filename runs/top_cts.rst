@@ -168,3 +168,21 @@ The two pins left in top_cts_13 and top_cts_14 were the TAP's reset
 synchronizer on tck, which had no clusters then. The setup miss at the
 tree is the scan output ``scan_out[5]`` from u_pfb2, which the repair at
 global routing takes up with its 0.35 ns of margin.
+
+The tree of top_cts_15 was routed and taken through the ECO on the same
+placement (top_eco_11). The worst register clock pin after the tree and
+after routing is given in the following table (make clock-slew-top, one
+session a corner; after routing from the nominal extraction, which at
+the typical corner equals sign-off's). The slew stage of the ECO found no
+register clock pin over its bar, as intended.
+
+==========  ===================  ===================
+Corner      After the tree       After routing
+==========  ===================  ===================
+slow        0.094 ns             0.093 ns
+typical     0.061 ns             0.061 ns
+fast        0.042 ns             0.043 ns
+==========  ===================  ===================
+
+None of the 3,383 register clock pins is over 150 ps at any corner. The
+figures of the whole run are in its run record.

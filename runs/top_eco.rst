@@ -135,3 +135,25 @@ On top_eco_9 the stage finds no register clock pin over the bar (the
 worst reads 0.156 ns), so the stage-by-stage layout is unchanged. A whole
 ``make signoff`` with the register clock check has not been run.
 
+
+6 Antenna rounds of the ECO
+===========================
+
+The ECO on the clustered tree of top_cts_15 (top_eco_10) stopped after
+its four antenna rounds with one net left. Each round put a diode beside
+the gate and the router took the same Metal2 run again::
+
+    Net: ctout_rdata\[7\]
+      Pin:   u_mbist.u_bist_ctout.state\[4\]$_DFF_PN0_/SCD (sg13g2_sdfrbpq_1)
+        Layer: Metal2
+          Cumulative area ratio:  333.01
+          Required ratio:  200.00 (Cumulative area) (VIOLATED)
+
+The last two rounds now hop the wire up a layer (repair_antennas
+-jumper_only), and a failure writes the verbose report
+6_0_eco_antennas.log. Run again (top_eco_11), the ECO ended with no
+antenna violation after the diode rounds, so the jumper rounds were not
+needed there and are untried on a real case. Its final report in the func
+mode read setup +0.023 ns and hold +0.069 ns. That run mixed the Liberty
+revisions (stages up to routing on 0.1.3, the ECO on 0.1.4), so its
+figures only show that the stage runs.
