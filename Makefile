@@ -18,7 +18,7 @@ help:
 	@echo "                   clock-slew-top"
 	@echo "own checks:        four-state column-path flat-timing scan-sim netlist-sim"
 	@echo "                   em-pfb em-top tm2-top channels-top antenna-top antenna-pfb"
-	@echo "                   grid-report"
+	@echo "                   grid-report sram-faults"
 	@echo "whole design:      signoff (both levels to GDS, sign-off, own checks), handoff"
 	@echo "CI:                ci"
 	@echo "threads:           NUM_CORES=$(NUM_CORES)"
@@ -257,8 +257,13 @@ PFB_SIGNOFF = build/signoff/bfn_pfb
 TOP_SIGNOFF = build/signoff/bfn_top
 CHECKS      = build/checks
 
-.PHONY: four-state em-pfb em-top tm2-top channels-top antenna-top antenna-pfb flat-timing column-path scan-sim \
+.PHONY: sram-faults four-state em-pfb em-top tm2-top channels-top antenna-top antenna-pfb flat-timing column-path scan-sim \
         netlist-sim
+
+# Bench's bist and handshake runs on the RTL with the SRAM probes bound
+# into the kit models
+sram-faults:
+	python3 scripts/sram_fault_sim.py --work $(CHECKS)/sram_faults --threads 2
 
 # Flat timing reads each level's netlist and extraction from its sign-off run
 flat-timing:
@@ -392,6 +397,7 @@ ci-function:
 	signoff run signoff/bfn_pfb.toml --only lock,design,bench,mutants,coverage -j 4 \
 	  --out build/signoff/ci_pfb_function
 	scripts/four_state_sim.sh --out $(CI_DIR)/four_state
+	$(MAKE) sram-faults CHECKS=$(CI_DIR)
 
 # Partition through global and detailed placement, its checks, views of the
 # placed partition for the top's synthesis, and both levels' early runs

@@ -9,35 +9,46 @@ Surviving mutants
 1 Runs
 ======
 
-The mutants were read from the whole runs top_signoff_8 and pfb_signoff_3,
-and again after the bench changes of this record with ``signoff run
-signoff/NAME.toml --only bench,mutants,coverage``, at 2 threads on the
-current checkout. Both use the default draw, so the numbers agree. The
-following table gives the caught share against the bar of each level.
+The sign-off figures come from the sign-off bench alone, which is
+tb/bfn_tb.sv as the design files list it, compiled without SRAM_PROBES. It
+works at the pins of ``bfn_top`` and holds no probe inside the design. The
+SRAM fault probes and the BIST_EN check at the kit models are in
+tb/sram_probes.sv, which only the own runs compile (``make sram-faults`` on
+the RTL and ``make netlist-sim`` on the final netlists). Kills by those
+runs are listed in section 2 and do not count in the sign-off figures.
+
+The sign-off runs were made with ``signoff run signoff/NAME.toml --only
+lock,design,bench,mutants,coverage -j 4`` on the current checkout, with the
+default draw. The caught share against the bar of each level is given in
+the following table, before and after the probes left the sign-off bench.
 
 =========  ===============  ===================  ===================
-Level      Set              Before               After
+Level      Set              With probes          Sign-off bench only
 =========  ===============  ===================  ===================
-bfn_top    all              26 of 30 (86.7 %)    28 of 30 (93.3 %)
-bfn_top    control          17 of 20 (85 %)      19 of 20 (95 %)
+bfn_top    all              28 of 30 (93.3 %)    27 of 30 (90 %)
+bfn_top    control          19 of 20 (95 %)      17 of 20 (85 %)
 bfn_pfb    all              26 of 30 (86.7 %)    26 of 30 (86.7 %)
 bfn_pfb    control          17 of 20 (85 %)      17 of 20 (85 %)
 =========  ===============  ===================  ===================
 
 The bench and coverage figures of the same runs are given in the following
-table. The bench time is the sum of the 12 runs, without the build.
+table. The bench time is the sum of the 12 runs, without the build. The
+design check passes at both levels, with no place where the bench reaches
+inside the design.
 
 =========  ===============  ==========  ====================  ====================
 Level      Bench, 12 runs   bist run    Lines                 Branches
 =========  ===============  ==========  ====================  ====================
-bfn_top    2.9 s            0.91 s      98.2 % (1106/1126)    95.9 % (537/560)
-bfn_pfb    3.6 s            0.97 s      97.6 % (409/419)      97.0 % (223/230)
+bfn_top    2.1 s            0.38 s      98.2 % (1106/1126)    95.9 % (537/560)
+bfn_pfb    2.3 s            0.46 s      97.6 % (409/419)      97.0 % (223/230)
 =========  ===============  ==========  ====================  ====================
 
-The netlist simulation (``scripts/netlist_sim.py`` with the netlists and
-threads of ``make netlist-sim``) takes 755 s at 2 threads on the final
-netlists in ``build/top`` and ``build/pfb`` (build 401 s, bist 298 s, tap
-52 s). Its bist run reports all 15 SRAM faults and the exact run length.
+The RTL probe run (``scripts/sram_fault_sim.py``, bist and handshake
+tests, 2 threads) builds in 25 s and passes, with all 15 SRAM faults
+reported. The netlist run (``scripts/netlist_sim.py`` on the final
+netlists in ``build/top`` and ``build/pfb``, 2 threads) passes in 756 s
+(build 388 s, bist 316 s, tap 49 s). Its bist run reports all 15 SRAM
+faults and the exact run length.
 
 2 Killed
 ========
@@ -46,59 +57,78 @@ netlists in ``build/top`` and ``build/pfb`` (build 401 s, bist 298 s, tap
 -------------------
 
 Top control mutant 105 keeps ``u_pfb2``'s coefficient March engine from
-returning to its first element. It is caught since the bist run ended with
-a second full run after the table reload, which must read MBIST_STATUS
-0005 (interface specification, sections 6.5 and 7).
+returning to its first element. It is caught by the sign-off bench, since
+the bist run ends with a second full run after the table reload, which
+must read MBIST_STATUS 0005 (interface specification, sections 6.5 and 7).
 
-2.2 SRAM faults
----------------
-
-Top control mutant 110 sends ``u_pfb2.u_bist.u_adl_march`` straight to its
-leave state, so ``u_pfb2.u_adl`` is never tested. It survived because no
-run had a faulty SRAM outside ``u_twid``. The bist run now ends with a
-sweep of 16 BIST runs: one without a fault and then one for each of the 15
-SRAMs. In each faulty run the bench holds one bit of the read data register
-of that SRAM's kit model at 0 or 1, in turn, with the bit spread over the
-width. The fault lives in the bench alone, and the design is unchanged.
-MBIST_STATUS must then read exactly ``done``, ``fail`` and the fail bit of
-the SRAM (``u_ctin``, ``u_ctout``, ``u_twid``) or of its partition. With
-mutant 110 the run with the fault in ``u_pfb2.u_adl`` reads 0005 instead of
-040d.
-
-The check was also run twice on the RTL with a changed copy of the bench.
-With the fault left out, every faulty run fails, 16 reads in all (for
-example 0005 instead of 002d for ``u_ctin``). With a fault in ``u_ctin``
-during the fault-free run, that run reads 002d instead of 0005.
-
-2.3 Run length
+2.2 Run length
 --------------
 
 Top mutant 10 starts the engines two cycles early, so the run ends two
-cycles sooner. The interface specification (section 7.2) now gives the
-run length exactly, 2,574 ``clk`` cycles from the edge at which the core
-takes the run request. The bench places each status request of the sweep
-so that the core takes it exactly 2,573 or 2,574 cycles after the run
-request. It stretches one low phase of TCK for this, which puts the
-request midway between two ``clk`` edges. The reads at 2,573 (the first
-and last runs) must show ``busy`` and the previous result, and the reads
-at 2,574 must show ``done`` and the new result. With mutant 10 the first
-read gives 0005 instead of 0007.
+cycles sooner. The interface specification (section 7.2) gives the run
+length exactly, 2,574 ``clk`` cycles from the edge at which the core takes
+the run request. After the operations of its case file, the bist run of
+the sign-off bench makes three timed runs, given in the following table.
+The bench places each status request so that the core takes it a given
+number of cycles after the run request. It stretches one low phase of TCK
+for this, which puts the request midway between two ``clk`` edges.
 
-On copies of the bench, a run length of 2,575 fails 2 reads and 2,573
-fails 14. A copy of ``bfn_mbist`` with a drain of one cycle fails the same
-2 reads as mutant 10.
+=============  ======  ========  ===========================================
+Run            Inject  Read at   Expected MBIST_STATUS
+=============  ======  ========  ===========================================
+no fault       0       2,573     0007 (busy, last result), then 0005
+inject         1       2,574     008d (done, fail, ``fail_twid``)
+after inject   0       2,573     008f (busy, last result), then 0005
+=============  ======  ========  ===========================================
 
-2.4 Accesses next to a BIST_EN change
--------------------------------------
+The sign-off bench catches mutant 10 in the bist run. The first read gives
+0005 instead of 0007. The same three runs open the bist run of the probe
+build, ahead of the SRAM sweep.
+
+2.3 SRAM faults (own runs)
+--------------------------
+
+Top control mutant 110 sends ``u_pfb2.u_bist.u_adl_march`` straight to its
+leave state, so ``u_pfb2.u_adl`` is never tested. The sign-off bench cannot
+see it, because the only fault that a pin can place is the inject bit in
+``u_twid``. It survives the sign-off run.
+
+With SRAM_PROBES, the bist run continues with one BIST run for each of the
+15 SRAMs. In each run the probe holds one bit of the read data register of
+that SRAM's kit model at 0 or 1, in turn, with the bit spread over the
+width. MBIST_STATUS must then read exactly ``done``, ``fail`` and the fail
+bit of the SRAM (``u_ctin``, ``u_ctout``, ``u_twid``) or of its partition.
+The scripts also require a fault line and a failing read for each of the
+15 SRAMs, and the sweep's summary line.
+
+2.4 Accesses next to a BIST_EN change (own runs)
+------------------------------------------------
 
 Top mutants 4 and 90 remove the stop gating of ``u_pfb2.u_syn.u_sdl`` and
-``u_pfb3.u_ana.u_adl``, so the datapath reaches the SRAM in the cycles
-next to a BIST_EN change. The wrappers assert the macro's rule in RTL, but
-mutants are simulated without assertions. The bench now checks the rule at
-the pins of every kit SRAM model, from the fourth ``clk`` edge of the run,
-on RTL, netlists and mutants alike. Both mutants fail the handshake run
-with "SRAM accessed next to a BIST_EN change". A copy of ``pfb_ana``
-without the gating fails the bist run in the same way.
+``u_pfb3.u_ana.u_adl``, so the datapath reaches the SRAM in the cycles next
+to a BIST_EN change. The wrappers assert the macro's rule in RTL, but
+mutants are simulated without assertions. The check of the rule at the
+pins of every kit SRAM model is part of tb/sram_probes.sv, so both mutants
+survive the sign-off run. The probe build runs the check from the fourth
+``clk`` edge of every test, and ``make sram-faults`` runs the bist and
+handshake tests.
+
+2.5 Probe runs on the mutants
+-----------------------------
+
+The probe build was run on the mutated top that the sign-off run of
+``bfn_top`` writes, in place of ``rtl/top/bfn_top.v``, with the mutant
+chosen by its number. With no mutant chosen, both tests pass. The results
+are given in the following table.
+
+=====  ==========================================================================
+No.    Result of the probe run
+=====  ==========================================================================
+110    bist fails: ``u_pfb2.u_adl`` reads 0005 instead of 040d, 14 of 15 faults
+4      bist and handshake fail: SRAM accessed next to a BIST_EN change in
+       ``u_pfb2.u_syn.u_sdl``
+90     bist and handshake fail: the same in ``u_pfb3.u_ana.u_adl``
+=====  ==========================================================================
 
 3 Run length not seen
 =====================
@@ -134,10 +164,15 @@ No.    Level    Mutant                                          Reason
 2      top      ``u_pfb0.u_coefu.write_pending`` never clears    stores the last coefficient again, with its own address
                                                                 and value, in a page that every packet rewrites before it
                                                                 is active; stop blocks it during a BIST run
+4      top      ``u_pfb2.u_syn.u_sdl`` men without stop          no run of the sign-off bench shows an output change from
+                                                                the extra accesses; see 2.4 and 2.5 for the probe runs
 17     top      bit 12 of ``u_sfft.beam0_in`` toggles            the register is read only on even cycles after a load,
                                                                 where the value is right, or while outputs are muted
+90     top      ``u_pfb3.u_ana.u_adl`` never stopped            as mutant 4
 92     top      ``u_adl_march`` done high early                  the partition's done is the AND of three engines that
                                                                 run in step from the same run, reset and clock
+110    top      ``u_pfb2.u_adl`` never tested                   a fault-free SRAM passes either way, and no pin can place a
+                                                                fault in it; see 2.3 and 2.5 for the probe runs
 11     pfb      ``u_syn.u_sdl`` A_REN also high on writes        the MAC never accumulates the data of a write cycle
 13     pfb      ``read_pipe`` not reset                          empties within two cycles of reset while ``fail_q`` is
                                                                 held, and ``rst_n`` lasts 16 cycles

@@ -226,3 +226,30 @@ bench fault sweep         injection removed from a copy of the bench      all 15
 The bench's sweep and run length checks are described with the mutants
 (runs/mutants.rst). The handoff and grid report runs were made on the
 stage-by-stage layouts top_eco_9 and pfb_final_13 with their sign-off runs.
+
+8 SRAM probe runs
+=================
+
+The SRAM probes left the sign-off bench and are compiled only by
+``scripts/sram_fault_sim.py`` (RTL, bist and handshake tests) and
+``scripts/netlist_sim.py`` (final netlists). Each was run on broken copies
+made in the build folder with one sed or grep command, as given in the
+following table.
+
+==================  =================================================  ==========================================================  ====
+Script              Broken input                                       Summary line                                                Exit
+==================  =================================================  ==========================================================  ====
+sram_fault_sim.py   bench without the call of the sweep (--swap)       FAIL  1 of 1 runs ... failed on the RTL (bist), 0 of 15     1
+                                                                       SRAM faults reported
+sram_fault_sim.py   bench whose sweep skips ``u_ctout``                FAIL  1 of 1 runs ... failed on the RTL (bist), 14 of 15    1
+                                                                       SRAM faults reported
+sram_fault_sim.py   ``bfn_mbist`` with the fail bit of partition 2     FAIL  1 of 1 runs ... failed on the RTL (bist), 12 of 15    1
+                    masked                                             SRAM faults reported
+netlist_sim.py      bench without the call of the sweep (--bench,      FAIL  1 of 1 bench runs failed on the netlist (bist), 533 s 1
+                    bist test)
+==================  =================================================  ==========================================================  ====
+
+In the first two rows and in the netlist row the bench itself ends with
+BENCH PASS, so the failure comes from the scripts' own count of reported
+faults. In the third the bench also fails on the three reads of partition
+2 (0005 instead of 040d). The untouched RTL passes both tests.

@@ -42,7 +42,7 @@ partition_side() {
     step em-pfb make --no-print-directory em-pfb
 }
 partition_checks() {
-    for check in check-floorplan-pfb four-state column-path antenna-pfb; do
+    for check in check-floorplan-pfb four-state sram-faults antenna-pfb; do
         step "$check" make --no-print-directory "$check"
     done
 }
@@ -56,7 +56,7 @@ partition_checks & early=$!
 step build-top make --no-print-directory build-top
 step signoff-top signoff run signoff/bfn_top.toml -j 4 $record --out build/signoff/bfn_top & top=$!
 step antenna-top make --no-print-directory antenna-top & antenna=$!
-for check in tm2-top channels-top scan-sim netlist-sim; do
+for check in column-path tm2-top channels-top scan-sim netlist-sim; do
     step "$check" make --no-print-directory "$check"
 done
 

@@ -4,8 +4,9 @@
 # ============================================================================
 """Run the self-checking bench tb/bfn_tb.sv on the full-hierarchy netlist:
 the top's netlist with its four bfn_pfb placements bound to the partition's
-netlist, and the SRAMs on the kit's SRAM models. The bist run ends with a
-fault in each of the 15 SRAMs in turn, which MBIST_STATUS must report.
+netlist, and the SRAMs on the kit's SRAM models with the probes of
+tb/sram_probes.sv bound in. The bist run ends with a fault in each of the
+15 SRAMs in turn, which MBIST_STATUS must report.
 
     netlist_sim.py
     netlist_sim.py --top build/gs/bfn_top.v --partition build/gs/bfn_pfb.v
@@ -28,6 +29,7 @@ DONE = 0x0004
 FAIL = 0x0008
 FAIL_BITS = 0x0FE8
 BENCH = ROOT / "tb/bfn_tb.sv"
+PROBES = ROOT / "tb/sram_probes.sv"
 CASES = ROOT / "tests/cases"
 
 
@@ -56,6 +58,8 @@ def main():
     parser.add_argument("--top", type=pathlib.Path, default=TOP_NETLIST)
     parser.add_argument("--partition", type=pathlib.Path, default=PFB_NETLIST)
     parser.add_argument("--liberty", type=pathlib.Path, default=STDCELL_LIB)
+    parser.add_argument("--bench", type=pathlib.Path, default=BENCH)
+    parser.add_argument("--probes", type=pathlib.Path, default=PROBES)
     parser.add_argument("--tests", nargs="+", default=["bist", "tap"])
     parser.add_argument("--work", type=pathlib.Path, default=ROOT / "build/gs/bench")
     parser.add_argument("--seed", type=int, default=1)
@@ -70,7 +74,7 @@ def main():
 
     # Netlists and models
     try:
-        for path in netlists + [args.liberty, BENCH]:
+        for path in netlists + [args.liberty, args.probes, args.bench]:
             if not path.is_file():
                 raise CheckError(f"missing input {path}")
         for test in args.tests:
@@ -93,7 +97,7 @@ def main():
         used = {cell_type for _, cell_type, _ in design.leaves if cell_type in cells}
         models = work / "cells.v"
         sources = [models] + write_cell_models(cells, used, models)
-        sources += sram_files(design) + [BENCH] + netlists
+        sources += sram_files(design) + [args.probes.absolute(), args.bench.absolute()] + netlists
     except CheckError as error:
         print(f"error: {error}")
         print("FAIL  netlist bench not built")
@@ -104,7 +108,8 @@ def main():
     # Build
     try:
         command, build_seconds = build_simulation("verilator", work, "bfn_tb", sources,
-                                                  ["FUNCTIONAL"], args.threads, args.timeout)
+                                                  ["FUNCTIONAL", "SRAM_PROBES"], args.threads,
+                                                  args.timeout)
     except CheckError as error:
         print(f"error: {error}")
         print("FAIL  netlist bench not built")
