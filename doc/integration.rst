@@ -191,8 +191,8 @@ Code     Instruction       Data register   Length
 =======  ================  ==============  ======
 
 The identification register holds 0x1B4F0001. The block has no
-boundary-scan cells. A BIST run covers all 15 SRAMs and takes about 2,700
-``clk`` cycles, and it needs no chip pins beyond the TAP. The registers
+boundary-scan cells. A BIST run covers all 15 SRAMs and takes exactly 2,574
+``clk`` cycles from the request taken, and it needs no chip pins beyond the TAP. The registers
 are described in the interface specification, section 6.
 
 6 Supply

@@ -77,12 +77,14 @@ export FINAL_REPORT_MODE    = func
 
 # The kit's standard-cell Liberty (revision 0.1.4) gives every input pin a
 # capacitance range around the value of the platform's copy (0.1.3), and
-# deep arithmetic paths read up to 0.33 ns slower with it, hold paths
-# faster (runs/liberty_revision.rst). Every repair after synthesis reads the
-# kit's slow and fast views, so that both levels close under both
-# revisions. Synthesis keeps the platform's typical view.
+# deep arithmetic paths read up to 0.33 ns slower with it at the slow
+# corner (runs/liberty_revision.rst). Setup repair therefore reads the
+# kit's slow view. Hold repair keeps the platform's fast view: with the
+# kit's, the partition's clock tree stage added 763 hold buffers instead of
+# 542, and a 0.91 ns delay cell on an input port path left it 0.058 ns
+# short of setup (make_signoff_2). The SRAM BIST pins, the only hold
+# endpoints that the kit's fast view moved below zero, get their own hold
+# margin in the partition's SDC. Synthesis keeps the platform's views.
 STDCELL_KIT_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 export SLOW_LIB_FILES = $(STDCELL_KIT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
                         $(ADDITIONAL_SLOW_LIBS)
-export FAST_LIB_FILES = $(STDCELL_KIT_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib \
-                        $(ADDITIONAL_FAST_LIBS)

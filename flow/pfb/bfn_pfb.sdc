@@ -48,6 +48,13 @@ if {$sdc_mode eq "flow"} {
   set_clock_uncertainty -hold 0.45 [get_pins -hierarchical */u_mem/A_CLK]
 }
 
+# The BIST address pins kept 0.008 ns of hold at sign-off, and the kit's
+# Liberty revision 0.1.4 reads them 0.033 ns faster (liberty_revision), so
+# the flow repairs them against 0.15 ns.
+if {$sdc_mode eq "flow"} {
+  set_clock_uncertainty -hold 0.15 [get_pins -hierarchical */u_mem/A_BIST_CLK]
+}
+
 # ----------------------------------------------------------------------------
 # On-chip variation
 # ----------------------------------------------------------------------------

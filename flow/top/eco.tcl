@@ -173,17 +173,71 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt \
   -or_seed $::env(OR_SEED) -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
 # A diode beside the gate did not cure a long Metal2 run into a scan input
-# after three rounds (run top_eco_10), so the later rounds hop the wire up a
-# layer instead.
+# after three rounds (run top_eco_10), nor did a jumper round a 204.9 ratio
+# into a buf_2 (make_signoff_2), because the router joined the diode above
+# Metal2. The last rounds therefore size the violating gate's cell up one
+# drive, which raises its gate area, and route its nets again.
+proc antenna_gates {report} {
+  set gates {}
+  set pin ""
+  set handle [open $report]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^\s*Pin:\s+(\S+)/[^/\s]+\s+\(} $line -> inst_name]} {
+      set pin $inst_name
+    } elseif {[string match *VIOLATED* $line] && $pin ne "" && $pin ni $gates} {
+      lappend gates $pin
+    }
+  }
+  close $handle
+  return $gates
+}
+
+proc size_up_gates {block gates} {
+  set sized {}
+  foreach name $gates {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $name]]
+    }
+    if {$inst eq "NULL" || ![regexp {^(sg13g2_\w+)_([0-9]+)$} [[$inst getMaster] getName] -> base drive]} {
+      utl::warn FLW 984 "No larger drive for antenna gate $name."
+      continue
+    }
+    foreach larger {2 4 8 16} {
+      set master [[ord::get_db] findMaster ${base}_$larger]
+      if {$larger > $drive && $master ne "NULL"} {
+        $inst swapMaster $master
+        lappend sized $inst
+        break
+      }
+    }
+  }
+  return $sized
+}
+
+set antenna_report $::env(REPORTS_DIR)/6_0_eco_antennas.log
 for {set round 0} {$round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas]} {incr round} {
   if {$round < 2} {
     repair_antennas
   } else {
-    repair_antennas -jumper_only
+    check_antennas -verbose -report_file $antenna_report
+    global_route -start_incremental
+    set sized [size_up_gates $block [antenna_gates $antenna_report]]
+    detailed_placement
+    foreach inst $sized {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+    }
+    global_route -end_incremental
+    utl::info FLW 985 "Antenna gates sized up: [llength $sized]"
   }
   detailed_route {*}$route_args
 }
-if {[check_antennas -verbose -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log]} {
+if {[check_antennas -verbose -report_file $antenna_report]} {
   utl::error FLW 981 "Antenna violations remain after the ECO's routing (6_0_eco_antennas.log)."
 }
 
