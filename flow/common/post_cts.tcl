@@ -2,6 +2,58 @@
 # post_cts.tcl : port budgets from the built tree, then timing repair
 # ============================================================================
 
+# ----------------------------------------------------------------------------
+# Clock fanout
+# ----------------------------------------------------------------------------
+
+# The tree builder left the root buffer of a gated clock of 64 registers
+# driving 16 buffers against the Liberty fanout limit of 8, which sign-off's
+# electrical check failed (make_signoff_2). A clock buffer over the limit
+# gets a twin beside it, on the same input, that takes the half of its
+# sinks farther east.
+set block  [ord::get_db_block]
+set twins  0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set sinks  {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x]
+    }
+  }
+  if {$driver eq "" || [llength $sinks] <= $::env(CTS_CLUSTER_SIZE)} {
+    continue
+  }
+  set inst   [$driver getInst]
+  set master [$inst getMaster]
+  if {![string match sg13g2_buf_* [$master getName]]} {
+    utl::warn FLW 986 "Clock net [$net getName] drives [llength $sinks] sinks from [$master getName]."
+    continue
+  }
+  set twin [odb::dbInst_create $block $master "[$inst getName]_twin"]
+  lassign [$inst getLocation] x y
+  $twin setLocation $x $y
+  $twin setPlacementStatus PLACED
+  set twin_net [odb::dbNet_create $block "[$net getName]_twin"]
+  $twin_net setSigType CLOCK
+  [$twin findITerm A] connect [[$inst findITerm A] getNet]
+  [$twin findITerm X] connect $twin_net
+  set sinks [lsort -integer -index 1 $sinks]
+  foreach entry [lrange $sinks [expr {[llength $sinks] / 2}] end] {
+    set iterm [lindex $entry 0]
+    $iterm disconnect
+    $iterm connect $twin_net
+  }
+  incr twins
+}
+utl::info FLW 987 "Clock buffers over the fanout limit given a twin: $twins"
+
 # The SDC places port delays at the mean clock arrival of the registers once
 # the tree exists, so it is read again before any repair.
 set ::clock_tree_built 1
