@@ -81,3 +81,5 @@ top_eco_10,bfn_top,6_final,,,,,,,ECO on top_cts_15 stopped: one scan input net o
 top_eco_11,bfn_top,6_final,0.023,,0.069,,,,ECO again with jumper rounds: antennas clean and final report in func mode
 pfb_final_dio,bfn_pfb,6_final,0.236,,0.018,,,,SRAM input diodes on the clean rebuild's tree: final report in func mode
 pfb_antenna_dio,bfn_pfb,antenna,,,,,,,strict antenna check on pfb_final_dio: 2 nets over 200 at the turned SRAM (218.8 and 200.8)
+make_signoff_2,both,signoff,-0.062,,,,,,clean checkout of 51be758 stopped after the partition failed design slack and electrical
+pfb_final_t2,bfn_pfb,6_final,0.223,,0.047,,,,hold repair on the platform fast view: flat timing passes under both Liberty revisions
