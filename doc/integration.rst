@@ -282,24 +282,19 @@ Top-level drop                              each partition as its abstract with 
 ============
 
 The items that integration must still check are given in the following
-table. The first five are the open items of the sign-off record.
+table. The first three are the open items of the sign-off record.
 
 ====================  ==================================================================
 Item                  What remains
 ====================  ==================================================================
-Whole rebuild         no ``make signoff`` has been run at commit 11e54e0, whose repair
-                      of the register clock pins passed only a partial run. The views
-                      of this note come from stage-by-stage runs
-Antenna ratios        9 nets reach 200.2 to 236.0 without a diode when no credit is given
-                      for a driver joined only by a higher metal (7 inside ``bfn_pfb``,
-                      2 at ``u_cti.u_ctin.u_mem`` inputs). Sign-off and the kit's deck
-                      pass them
-Liberty revision      the kit's cell Liberty 0.1.4 reads the partition's MAC path
-                      0.018 ns short of setup at the slow corner. The block is closed
-                      against the platform's 0.1.3
-Partition size        35,524 logic cells against a ceiling of 34,000
-BIST abort            a core reset in mid-BIST is shown by a passing BIST run only, not
-                      by the wrappers' idle-cycle assertion
+Top sign-off          the top's sign-off in make_signoff_3 had not ended when these notes
+                      were written, and its lvs failed because it started before the
+                      partition had passed. The views of this note come from
+                      stage-by-stage runs
+Antenna ratios        1 net at 200.4 inside ``bfn_pfb`` and 1 at 200.1 at the top reach
+                      the ratio with no diode when only a real diode counts. Sign-off
+                      and the kit's deck pass them
+Partition size        35,470 logic cells against a ceiling of 34,000
 Antenna data          neither abstract carries antenna figures, so the chip's antenna
                       check must read the GDS at the block's pins
 Keep-out              the abstract's obstructions cover the keep-out, which must be cut

@@ -83,3 +83,5 @@ pfb_final_dio,bfn_pfb,6_final,0.236,,0.018,,,,SRAM input diodes on the clean reb
 pfb_antenna_dio,bfn_pfb,antenna,,,,,,,strict antenna check on pfb_final_dio: 2 nets over 200 at the turned SRAM (218.8 and 200.8)
 make_signoff_2,both,signoff,-0.062,,,,,,clean checkout of 51be758 stopped after the partition failed design slack and electrical
 pfb_final_t2,bfn_pfb,6_final,0.223,,0.047,,,,hold repair on the platform fast view: flat timing passes under both Liberty revisions
+make_signoff_3,both,signoff,0.166,,0.048,,0,,clean checkout of 55e07ae: partition SIGNOFF PASS and top sign-off not ended at commit time
+release_pfb_1,bfn_pfb,signoff,0.166,,0.048,,0,,signoff --release on the make_signoff_3 partition: SIGNOFF PASS with release true

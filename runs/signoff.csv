@@ -1,17 +1,17 @@
 name,figure,value
 bfn_pfb,bench_cycles_per_beam_set,9
-bfn_pfb,cell_area_um2,991121
+bfn_pfb,cell_area_um2,1.00236e+06
 bfn_pfb,core_area_um2,2.01047e+06
 bfn_pfb,die_area_um2,2.04805e+06
 bfn_pfb,excepted_endpoints,0
 bfn_pfb,exceptions,4
-bfn_pfb,hold_slack_ns,0.008325
+bfn_pfb,hold_slack_ns,0.048433
 bfn_pfb,period_ns,7.233
-bfn_pfb,power_mw,58.6601
-bfn_pfb,setup_slack_ns,0.269273
+bfn_pfb,power_mw,59.6086
+bfn_pfb,setup_slack_ns,0.166309
 bfn_pfb,synth_cells,37213
 bfn_pfb,timed_endpoints,51471
-bfn_pfb,wire_length_um,1.92408e+06
+bfn_pfb,wire_length_um,1.94001e+06
 bfn_top,bench_cycles_per_beam_set,9
 bfn_top,cell_area_um2,498329
 bfn_top,core_area_um2,1.39743e+07

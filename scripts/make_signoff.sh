@@ -54,8 +54,12 @@ partition_checks & early=$!
 # ----------------------------------------------------------------------------
 
 step build-top make --no-print-directory build-top
-step signoff-top signoff run signoff/bfn_top.toml -j 4 $record --out build/signoff/bfn_top & top=$!
 step antenna-top make --no-print-directory antenna-top & antenna=$!
+
+# The top's LVS takes the partition's GDS as clean only once the
+# partition's own sign-off has passed
+wait $side
+step signoff-top signoff run signoff/bfn_top.toml -j 4 $record --out build/signoff/bfn_top & top=$!
 for check in column-path tm2-top channels-top scan-sim netlist-sim; do
     step "$check" make --no-print-directory "$check"
 done
@@ -64,7 +68,7 @@ done
 # Checks on both sign-off runs
 # ----------------------------------------------------------------------------
 
-wait $side $early $top
+wait $early $top
 step em-top make --no-print-directory em-top
 step grid-report make --no-print-directory grid-report
 step flat-timing make --no-print-directory flat-timing

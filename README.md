@@ -8,51 +8,67 @@ removes beam squint with a per-beam, per-subband twiddle, and rebuilds each
 beam with a polyphase synthesis bank. The top level `bfn_top` holds four
 placements of the hardened partition `bfn_pfb` and 15 SRAMs in all.
 
-![routed top level, run top_eco_9](runs/top_final.png)
+![bfn_top floorplan from run make_signoff_3, drawn by scripts/draw_floorplan.py](runs/top_floorplan.png)
 
-Both levels give SIGNOFF PASS: the partition `bfn_pfb` in run
-pfb_signoff_3 and the top `bfn_top` in run top_signoff_8, every check of
-the command in every mode and corner. The project's own checks pass on the
-same layouts, among them flat timing across the hierarchy and the scan,
-BIST and TAP simulations of the final netlists, except a stricter antenna
-check than the kit's, which finds 9 nets over the ratio of 200. The items
-still open are listed in `signoff/pending`. The RTL is frozen at commit
-2422d2c.
+The design is not yet signed off by the specification's definition, one
+`make signoff` from a clean checkout with SIGNOFF PASS at every level and
+every own check passing. The last whole run, make_signoff_3 at commit
+55e07ae, gave SIGNOFF PASS for the partition `bfn_pfb`. The top's sign-off
+had not ended when this commit was made: every check that had ended passed
+but lvs, which failed because the run started it before the partition's
+sign-off had passed (fixed in scripts/make_signoff.sh since). The strict
+antenna check failed in it at both levels, with one net in the partition
+at a ratio of 200.4 and one at the top at 200.1, against 200. The other own
+checks that had ended passed, and flat timing of the top, the top's
+current density and the grid report had not ended. The open items are
+listed in `signoff/pending` and in `doc/release.rst`.
 
 ## Targets and results
 
-The targets of the specification are compared with the latest results in
-the following table. Each figure names the run that made it (`runs/`).
-Power and IR drop come from sign-off's own analysis of the workload run at
-the slow corner, with the kit's SRAM Liberty views.
+The targets of the specification are compared with the results of the
+whole run make_signoff_3 (`runs/make_signoff_3.rst`) in the following
+table. Power and IR drop come from sign-off's own analysis of the workload
+run at the slow corner, with the kit's SRAM Liberty views.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Throughput | 8 beam samples every 9 cycles | 9.00 cycles per beam set | bench `workload` |
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `pfb_signoff_3` |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks | `top_signoff_8` |
-| Setup, slow corner, 7.233 ns, every mode | slack >= 0 | partition +0.269 ns, top +0.369 ns | `pfb_signoff_3`, `top_signoff_8` |
-| Hold, slow and fast corners | slack >= 0 | partition +0.008 ns, top +0.080 ns | `pfb_signoff_3`, `top_signoff_8` |
-| Flat timing across the hierarchy, 2 corners, 3 modes | slack >= 0 | setup +0.212 ns (slow, scan_out[3] in func), hold +0.012 ns (fast) | `make flat-timing` on `top_signoff_8`, `pfb_signoff_3` |
-| Clock pin slew, typical | at most 150 ps | partition 77.7 ps, top 138.4 ps | `pfb_signoff_3`, `top_signoff_8` |
-| Partition outline | 3:2 at 53% | 1,753.44 x 1,168.02 um, 3:2; floorplan check passes | `pfb_place_10` |
-| Top outline | 2:1, keep-out one ninth in the north-east | 5,470.08 x 2,735.04 um | `top_place_6` |
-| Plain channels | at most 40 um | 39.84 um | `make channels-top` on `top_eco_9` |
-| Column pin to partition | 4 cycles | 4 flops on every path, 208 pins to 192 register bits | `make column-path` on `top_eco_9` |
-| Static IR drop at peak | top 1.2%, partition 0.4% | top 0.70%, partition 0.038% | `top_signoff_8`, `pfb_signoff_3` |
-| Grid current at 1.25 x peak | under 70% of the DC limit | top 51.6% of the bar (tap S3), partition 17.1% (Metal1 rail) | `make em-top` on `top_signoff_8`, `make em-pfb` on `pfb_signoff_3` |
-| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | passes | `make tm2-top` on `top_eco_9` |
-| Peak power (workload) | | 303.3 mW, 58.66 mW per partition | `top_signoff_8`, `pfb_signoff_3` |
-| DRC, LVS, antennas | clean | clean at both levels (the top without the kit's extra rules, which the partition passes) | `pfb_signoff_3`, `top_signoff_8` |
-| Antenna ratio, no credit for a driver joined only by a higher metal | the kit's ratio of 200 | FAIL: 9 nets without a diode, 200.2 to 236.0 (7 inside the partition, 2 at SRAM inputs of the top) | `make antenna-top` on `top_eco_9` |
-| Scan shift, 11 chains | every chain shifts | 36,450 scan flops, 4,273-cycle shift matches | `make scan-sim` on `top_eco_9` |
-| Memory BIST on 15 SRAMs, TAP | passes on the final netlist | bist and tap runs pass on the netlists | `make netlist-sim` on `top_eco_9`; gatesim of `top_signoff_8` |
-| No control output unknown after reset | four-state simulation | 0 unknown values in 130,194 samples | `make four-state` |
-| Coverage | 90% lines and branches | top 98.2% lines, 95.9% branches; partition 97.6%, 96.9% | `top_signoff_8`, `pfb_signoff_3` |
-| Mutants | the limits' bars | 26 of 30 all, 17 of 20 control at each level; survivors in `runs/mutants.rst` | `top_signoff_8`, `pfb_signoff_3` |
-| Cells, partition | 17,000 planned, 34,000 ceiling | 35,524 logic cells (over the ceiling; the size check passes) | `pfb_place_10` |
-| Cells, top logic | 12,000 planned, 24,000 ceiling | 18,112 | `top_signoff_8` |
-| Rebuild from a clean checkout | `make signoff` | partition SIGNOFF PASS; top FAIL on clocks (209.9 ps) and record; 10 of 10 own checks pass | `make_signoff_1` at deeb34d |
+| Throughput | 8 beam samples every 9 cycles | 9.00 cycles per beam set | bench `workload` in `make_signoff_3` |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks; with --release 29 checks, release true | `make_signoff_3` |
+| Sign-off, top | SIGNOFF PASS | not ended; lvs ERROR (started before the partition passed), the 25 other ended checks pass | `make_signoff_3` |
+| Setup, slow corner, 7.233 ns, every mode | slack >= 0 | partition +0.166 ns; top passes (flow final report +0.165 ns) | `make_signoff_3` |
+| Hold, every corner | slack >= 0 | partition +0.048 ns; top passes (flow final report +0.058 ns) | `make_signoff_3` |
+| Partition timing under Liberty 0.1.3 and 0.1.4 | slack >= 0 | 0.1.3: +0.166 / +0.048 ns, 0.1.4: +0.084 / +0.006 ns (setup / hold) | flat timing of the partition on `make_signoff_3` |
+| Clock pin slew, typical | at most 150 ps | partition 73.3 ps; top 60 ps from the flow's extraction, none over 150 ps | `make_signoff_3` |
+| Partition outline | 1,753.44 x 1,168.02 um (frozen) | 1,753.44 x 1,168.02 um, 58.3% utilization | `make_signoff_3` |
+| Top outline | 5,470.08 x 2,735.04 um (frozen) | 5,470.08 x 2,735.04 um; 12 tap landings on the locked points | `make_signoff_3` |
+| Plain channels | at most 40 um | 40.0 um | `make channels-top` in `make_signoff_3` |
+| Column pin to partition | 4 cycles | 4 flops on every path, 208 pins to 192 register bits | `make column-path` in `make_signoff_3` |
+| Static IR drop at peak | top 1.2%, partition 0.4% | partition 0.039%; top 0.70% in `top_signoff_8` | `make_signoff_3`, `top_signoff_8` |
+| Grid current at 1.25 x peak | under 70% of the DC limit | partition 17.2% of the bar; top 51.6% of the bar in `top_signoff_8` | `make em-pfb` in `make_signoff_3`, `runs/grid_peak125.rst` |
+| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | passes | `make tm2-top` in `make_signoff_3` |
+| Peak power (workload) | | 59.61 mW per partition | `make_signoff_3` |
+| DRC, LVS, antennas | clean | partition clean; top not ended | `make_signoff_3` |
+| Antenna ratio, only a real diode protects | the kit's ratio of 200 | FAIL: 1 net at 200.4 in the partition, 1 at 200.1 at the top (9 nets up to 236.0 before the SRAM diodes) | `make antenna-pfb`, `make antenna-top` in `make_signoff_3` |
+| Scan shift, 11 chains | every chain shifts | 36,450 scan flops, 4,273-cycle shift matches | `make scan-sim` in `make_signoff_3` |
+| Memory BIST on 15 SRAMs, TAP | passes on the final netlist | bist and tap pass; a stuck read bit in each SRAM is reported | `make netlist-sim`, `make sram-faults` in `make_signoff_3` |
+| No control output unknown after reset | four-state simulation | 0 unknown values in 130,194 samples | `make four-state` in `make_signoff_3` |
+| Coverage | 90% lines and branches | partition 97.6% lines, 97.0% branches; top 98.2%, 95.9% | `make_signoff_3`, CI |
+| Mutants | the limits' bars | partition 26 of 30 (control 17 of 20), top 27 of 30 (17 of 20); survivors in `runs/mutants.rst` | `make_signoff_3` |
+| Cells, partition | 17,000 planned, 34,000 ceiling | 35,470 logic cells (over the ceiling; the size check passes) | `make_signoff_3` |
+
+## Release 1.0
+
+Release 1.0 is described in `doc/release.rst`. Its figures come from
+make_signoff_3, made from a clean clone of commit 55e07ae with build/
+empty and an empty HOME in one invocation of `make signoff`. Closed since
+the last release candidate: the clock tree now meets the clock pin slew
+at the tree stage, the flow's final report reads as sign-off's, both
+levels close under both Liberty revisions of the standard cells, the
+bench checks the exact BIST run length and an own run checks that each of
+the 15 SRAMs reports a stuck read bit, and the outlines and supply taps
+are frozen in the limits. Open: the top's sign-off in one whole run, the
+strict antenna ratio at two nets, the partition's cell count against its
+ceiling, and a rebuild checked against the recorded figures.
 
 ## Use
 
@@ -62,67 +78,55 @@ The test command, which CI runs, is
 
 It runs the model's self-test, regenerates the bench vectors and compares
 them, runs the bench, coverage and mutants through `signoff`, runs the
-four-state Icarus simulation, takes the partition through global placement
-with its floorplan and placed-design checks, and runs `signoff --early` on
-both levels.
+four-state Icarus simulation and the SRAM probe runs on the RTL, takes the
+partition through global placement with its floorplan and placed-design
+checks, and runs `signoff --early` on both levels.
 
     make signoff
 
 rebuilds both levels from their RTL to GDS (the top with its ECO stage),
 writes the partition's views and the top's abstract and Liberty, runs
-`signoff` on each level and then the project's own checks: floorplan and
-scan targets, four-state simulation, the 4-cycle column path, flat timing
-across the hierarchy, the scan shift through all 11 chains, the BIST and
-TAP runs on the final netlists, current density on sign-off's IR solution
-at both levels, TopMetal2 spacing (TM2.bR), the plain channels and the
-strict antenna ratios. It takes hours and runs outside CI.
+`signoff` on each level and then the project's own checks
+(scripts/make_signoff.sh): floorplan and scan targets, four-state
+simulation, the SRAM probe runs, the strict antenna ratios of both levels,
+the 4-cycle column path, TopMetal2 spacing (TM2.bR), the plain channels,
+the scan shift through all 11 chains, the BIST and TAP runs on the final
+netlists, current density on sign-off's IR solution at both levels, the
+grid report at 1.25 times peak, and flat timing across the hierarchy
+under both Liberty revisions of the standard cells. Steps that need only
+the partition run beside the top's build. SIGNOFF_RECORD=1 makes both
+sign-off runs write `runs/signoff.csv`. The run takes about 2 hours at 8
+threads.
 
-Its last run was made from a clean checkout of commit deeb34d in one
-invocation with an empty HOME (run make_signoff_1). The rebuilt partition
-gives SIGNOFF PASS (setup +0.221 ns, hold +0.027 ns). The rebuilt top
-differs from the one signed off above and fails two checks: clocks, with
-11 register clock pins at up to 209.9 ps at the typical corner against
-150 ps, and record, whose figures belong to another layout. Its setup is
-+0.313 ns and its hold +0.069 ns. All ten own checks of that commit passed
-on the rebuild, among them flat timing (setup +0.246 ns, hold +0.030 ns),
-the scan shift and the netlist BIST and TAP runs. The run took 3 hours 25
-minutes at 8 threads and ended with exit status 2 for the top's sign-off.
+    make handoff
 
-The slew stage of the ECO now also repairs register clock pins (commit
-11e54e0). On that rebuild's routed top it brought the worst clock pin to
-121.9 ps, and clocks, slack, electrical and routing passed in a partial
-run (`runs/top_eco.rst`). On the signed-off top it finds nothing to repair.
-A whole `make signoff` at that commit has not been run. The figures in the
-table above come from the same targets run stage by stage.
+collects the views of both levels with a manifest into `build/handoff`
+(`doc/integration.rst`, section 7). Other targets are listed by
+`make help`. The flows write into `build/`.
 
-Other targets are listed by `make help`. The flows write into `build/`.
-
-The sign-off modes' SDC sets no clock slew limit, so there is no own check
-of clock slew by corner and mode. Sign-off's clocks check holds every clock
-pin to 150 ps at the typical corner. Flat timing reads the Liberty views
-that the flow and sign-off read, which are the platform's copy of the
-kit's standard cells (revision 0.1.3). The kit's own later revision
-(0.1.4) reads a partition's MAC path 0.29 ns slower at the slow corner, and
-the partition would miss setup there by 0.018 ns. Each own check of the
-rebuild was run once on a broken input and failed (`runs/own_checks.rst`).
-The strict antenna check, added later, fails on the design itself.
+The strict antenna check runs a copy of the kit's antenna deck, made at
+run time, in which only a real diode protects a net. Sign-off's own
+antenna check and the kit's deck pass every net of both levels. Each own
+check was run once on a broken input and failed (`runs/own_checks.rst`).
 
 ## Tools
 
 The project needs these installed tools: `signoff` (the sign-off command),
 OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator 5, Icarus Verilog,
 KLayout, Python 3 with NumPy, and the IHP SG13G2 kit with its SRAM macros.
+The floorplan picture needs matplotlib for OpenROAD's Python (Debian's
+python3-matplotlib).
 
 ## Layout of the repository
 
 | Folder | Contents |
 | --- | --- |
-| `doc/` | specification, interface, design review, integration notes, top floorplan |
+| `doc/` | specification, interface, design review, integration notes, top floorplan, release notes |
 | `model/` | bit-exact reference model and its self-test |
 | `rtl/` | Verilog: `lib/` wrappers, `pfb/` partition, `top/` top level |
-| `tb/` | top-level testbench, four-state and scan shift benches |
+| `tb/` | top-level testbench, SRAM probes of the own runs, four-state and scan shift benches |
 | `tests/` | case generator and its generated vectors |
 | `flow/` | constraints and flow hooks by level, the top's ECO stage |
-| `scripts/` | own checks: floorplan, channels, column path, flat timing, scan shift, netlist simulation, four-state simulation, current density, TM2.bR spacing, strict antenna ratios |
+| `scripts/` | make signoff, own checks, hand-off collection, grid report, floorplan picture |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `runs/` | run table, run records, sign-off record and layout pictures |
