@@ -287,9 +287,9 @@ table. The first three are the open items of the sign-off record.
 ====================  ==================================================================
 Item                  What remains
 ====================  ==================================================================
-Top sign-off          the top's sign-off in make_signoff_3 had not ended when these notes
-                      were written, and its lvs failed because it started before the
-                      partition had passed. The views of this note come from
+Top sign-off          the top's sign-off in make_signoff_3 failed lvs and levels, as it
+                      started before the partition had passed, and drc on 7,168
+                      off-grid Metal1 pin markers. The views of this note come from
                       stage-by-stage runs
 Antenna ratios        1 net at 200.4 inside ``bfn_pfb`` and 1 at 200.1 at the top reach
                       the ratio with no diode when only a real diode counts. Sign-off

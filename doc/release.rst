@@ -19,8 +19,9 @@ flow.
 The partition ``bfn_pfb`` gave SIGNOFF PASS in that run, and again with
 ``signoff run --release`` on the same databases (release true, 29
 checks). The top ``bfn_top`` is not signed off: its sign-off in that run
-had not ended when the release was committed, and its lvs check failed
-because the run started it before the partition had passed. The design
+failed lvs and levels, because the run started it before the partition
+had passed, and drc, with 7,168 off-grid Metal1 pin markers over one
+partition that are not yet diagnosed. The design
 is therefore not signed off by the specification's definition, and
 release 1.0 goes out with the open items of section 3. The figures are
 in the run record make_signoff_3 and the README.
@@ -65,8 +66,12 @@ make_signoff_3. signoff/pending holds the same items.
 =====================  ==================================================================
 Item                   Figure and cause
 =====================  ==================================================================
-Top sign-off           not ended in make_signoff_3; lvs failed as the partition had not
-                       yet passed; ``signoff run --release`` of the top was not run
+Top sign-off           FAIL in make_signoff_3 on lvs and levels (started before the
+                       partition passed) and drc (7,168 metal1_pin_Offgrid markers);
+                       ``signoff run --release`` of the top was not run
+Top power              54.9 mW without the partitions' power (303.35 mW with it in
+                       top_signoff_8), so the top's IR drop (0.21 %) and current
+                       density (21.1 % of the bar) read low; cause not yet found
 Strict antenna ratio   1 net at 200.4 in the partition (input of output buffer
                        output8403) and 1 at 200.1 at the top; the kit's deck and
                        sign-off pass both
@@ -83,10 +88,8 @@ Keep-out abstract      the top's LEF obstructs the whole outline, keep-out inclu
 The following were not run for this release, or did not end before it
 was committed:
 
-- the rest of the top's sign-off in make_signoff_3 (drc, levels, goals,
-  record), and its run with --release;
-- make em-top, make grid-report and flat timing of the top on
-  make_signoff_3 (flat timing of the partition was run by hand on the
+- the top's sign-off with --release;
+- make grid-report and flat timing of the top on make_signoff_3 (flat timing of the partition was run by hand on the
   run's sign-off outputs and passed under both Liberty revisions);
 - make handoff on make_signoff_3, which needs the grid report;
 - a second whole make signoff to check the recorded figures.

@@ -14,9 +14,8 @@ make_signoff_3
 SIGNOFF_RECORD=1. It was the first whole run with hold repair on the
 platform's fast view, the clock buffer twins and the SRAM probes outside
 the sign-off bench. The session's work was committed before its last
-steps (top sign-off, em-top, grid report, flat timing) had ended, so
-this record gives what had finished, as listed below, and the hand runs
-made on its outputs.
+steps (grid report, flat timing) had ended, so this record gives what had
+finished, as listed below, and the hand runs made on its outputs.
 
 2 Steps
 =======
@@ -41,7 +40,8 @@ em-pfb                pass    17.2 % of the bar (VSS Metal1)
 scan-sim              pass    11 chains, 36,450 scan flops, 4,273-cycle shift
 netlist-sim           pass    bist and tap on the final netlists, 15 SRAM faults reported
 antenna-top           FAIL    2 nets over 200: 200.4 in bfn_pfb, 200.1 in bfn_top
-signoff-top           open    see section 4
+signoff-top           FAIL    26 passed; drc, lvs and levels failed (section 4)
+em-top                pass    21.1 % of the bar (VSS Metal1)
 ====================  ======  ==========================================================
 
 3 Partition
@@ -94,33 +94,36 @@ clock pin, from make clock-slew-top, was 0.093 ns at the slow corner,
 0.060 ns at typical and 0.041 ns at fast, after the tree and after
 routing alike, with none over 150 ps.
 
-The top's sign-off was started by make_signoff.sh while the partition's
-sign-off was still running. Every check that had ended when this record
-was written passed (design, size, structure, equiv, bench, placement,
-antenna, crossings, coverage, grid, parasitics, electrical, slack, power,
-corners, routing, constrained, clocks, exceptions, sdc, ir, gatesim,
-macros, rtl, mutants) except lvs, which ended in an error::
+The top's sign-off gave SIGNOFF FAIL with 26 checks passed (setup
++0.166 ns, hold +0.058 ns) and three failed::
 
-    ERROR lvs  12 of 13 items passed
-      error inside/bfn_pfb: nothing shows that this macro is clean: give its
-      SPICE as netlist, or give its gds and sign that off first
+    ERROR lvs     error inside/bfn_pfb: nothing shows that this macro is clean:
+                  give its SPICE as netlist, or give its gds and sign that off first
+    FAIL  levels  fail bfn_pfb: no run of its own has judged this GDS
+    FAIL  drc     rule/metal1_pin_Offgrid: 7168 markers, the first at
+                  (2777.92, 2579.72) in bfn_top
 
-The partition's sign-off passed 9 minutes after the top's began, so the
-top's LVS found no clean partition. make_signoff.sh now waits for the
-partition's sign-off before it starts the top's. A sign-off run of lvs
-alone on the same databases was started after the partition had passed
-(build/signoff/top_lvs_after); its result was not in when this record was
-written. The top's mutants were 27 of 30 all, with survivors 2, 4, 17,
-90, 92 and 110 listed in runs/mutants.rst (4, 90 and 110 are killed by
-the SRAM probe runs).
+The top's sign-off was started by make_signoff.sh 9 minutes before the
+partition's passed, so lvs and levels found no judged partition.
+make_signoff.sh now waits for the partition's sign-off. The Metal1 pin
+markers were not diagnosed before this record was written; they lie over
+the partition u_pfb3 (MX), and top_signoff_8 had none. The top's power
+read 54.9 mW on the workload and its IR drop 0.21 %, against 303.35 mW
+and 0.70 % in top_signoff_8, which counted the partitions' 58.66 mW each
+through their Liberty views. The cause was not found in this session;
+the views of this run were written on the kit's slow Liberty. The top's
+mutants were 27 of 30 all, with survivors 2, 4, 17, 90, 92 and 110
+listed in runs/mutants.rst (4, 90 and 110 are killed by the SRAM probe
+runs). A sign-off run of lvs alone, started after the partition had
+passed (build/signoff/top_lvs_after), had not ended either.
 
 5 Not run or not finished
 =========================
 
-- The rest of the top's sign-off (drc, levels, goals, record), em-top,
-  the grid report and flat timing of the top had not ended.
+- The grid report and flat timing of the top had not ended, and the
+  make signoff invocation was still running them.
 - No rebuild has been checked against the runs/signoff.csv that this run
   writes.
 - runs/signoff.csv holds the partition's figures as this run recorded
-  them. The top's rows are still those of top_signoff_8, since the top's
-  sign-off had not written its record.
+  them. The top's rows are still those of top_signoff_8: the top's run
+  wrote its own, but they belong to a failing run and were not taken.

@@ -13,14 +13,15 @@ placements of the hardened partition `bfn_pfb` and 15 SRAMs in all.
 The design is not yet signed off by the specification's definition, one
 `make signoff` from a clean checkout with SIGNOFF PASS at every level and
 every own check passing. The last whole run, make_signoff_3 at commit
-55e07ae, gave SIGNOFF PASS for the partition `bfn_pfb`. The top's sign-off
-had not ended when this commit was made: every check that had ended passed
-but lvs, which failed because the run started it before the partition's
-sign-off had passed (fixed in scripts/make_signoff.sh since). The strict
-antenna check failed in it at both levels, with one net in the partition
-at a ratio of 200.4 and one at the top at 200.1, against 200. The other own
-checks that had ended passed, and flat timing of the top, the top's
-current density and the grid report had not ended. The open items are
+55e07ae, gave SIGNOFF PASS for the partition `bfn_pfb` and SIGNOFF FAIL
+for the top `bfn_top` on three checks: lvs and levels, because the run
+started the top's sign-off before the partition's had passed (fixed in
+scripts/make_signoff.sh since), and drc, with 7,168 off-grid Metal1 pin
+markers over one partition that are not yet diagnosed. The strict antenna
+check failed at both levels, with one net in the partition at a ratio of
+200.4 and one at the top at 200.1, against 200. The other own checks that
+had ended passed; flat timing of the top and the grid report had not
+ended when this commit was made. The open items are
 listed in `signoff/pending` and in `doc/release.rst`.
 
 ## Targets and results
@@ -34,20 +35,20 @@ run at the slow corner, with the kit's SRAM Liberty views.
 | --- | --- | --- | --- |
 | Throughput | 8 beam samples every 9 cycles | 9.00 cycles per beam set | bench `workload` in `make_signoff_3` |
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks; with --release 29 checks, release true | `make_signoff_3` |
-| Sign-off, top | SIGNOFF PASS | not ended; lvs ERROR (started before the partition passed), the 25 other ended checks pass | `make_signoff_3` |
-| Setup, slow corner, 7.233 ns, every mode | slack >= 0 | partition +0.166 ns; top passes (flow final report +0.165 ns) | `make_signoff_3` |
-| Hold, every corner | slack >= 0 | partition +0.048 ns; top passes (flow final report +0.058 ns) | `make_signoff_3` |
+| Sign-off, top | SIGNOFF PASS | FAIL: lvs and levels (started before the partition passed), drc (7,168 off-grid Metal1 pin markers); 26 checks pass | `make_signoff_3` |
+| Setup, slow corner, 7.233 ns, every mode | slack >= 0 | partition +0.166 ns, top +0.166 ns | `make_signoff_3` |
+| Hold, every corner | slack >= 0 | partition +0.048 ns, top +0.058 ns | `make_signoff_3` |
 | Partition timing under Liberty 0.1.3 and 0.1.4 | slack >= 0 | 0.1.3: +0.166 / +0.048 ns, 0.1.4: +0.084 / +0.006 ns (setup / hold) | flat timing of the partition on `make_signoff_3` |
-| Clock pin slew, typical | at most 150 ps | partition 73.3 ps; top 60 ps from the flow's extraction, none over 150 ps | `make_signoff_3` |
+| Clock pin slew, typical | at most 150 ps | partition 73.3 ps; top passes (60 ps from the flow's extraction) | `make_signoff_3` |
 | Partition outline | 1,753.44 x 1,168.02 um (frozen) | 1,753.44 x 1,168.02 um, 58.3% utilization | `make_signoff_3` |
 | Top outline | 5,470.08 x 2,735.04 um (frozen) | 5,470.08 x 2,735.04 um; 12 tap landings on the locked points | `make_signoff_3` |
 | Plain channels | at most 40 um | 40.0 um | `make channels-top` in `make_signoff_3` |
 | Column pin to partition | 4 cycles | 4 flops on every path, 208 pins to 192 register bits | `make column-path` in `make_signoff_3` |
-| Static IR drop at peak | top 1.2%, partition 0.4% | partition 0.039%; top 0.70% in `top_signoff_8` | `make_signoff_3`, `top_signoff_8` |
-| Grid current at 1.25 x peak | under 70% of the DC limit | partition 17.2% of the bar; top 51.6% of the bar in `top_signoff_8` | `make em-pfb` in `make_signoff_3`, `runs/grid_peak125.rst` |
+| Static IR drop at peak | top 1.2%, partition 0.4% | partition 0.039%; top 0.21% without the partitions' power (0.70% with it in `top_signoff_8`) | `make_signoff_3`, `top_signoff_8` |
+| Grid current at 1.25 x peak | under 70% of the DC limit | partition 17.2% of the bar; top 21.1% without the partitions' power (51.6% in `top_signoff_8`) | `make em-pfb`, `make em-top` in `make_signoff_3`, `runs/grid_peak125.rst` |
 | TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | passes | `make tm2-top` in `make_signoff_3` |
-| Peak power (workload) | | 59.61 mW per partition | `make_signoff_3` |
-| DRC, LVS, antennas | clean | partition clean; top not ended | `make_signoff_3` |
+| Peak power (workload) | | 59.61 mW per partition; the top's run read 54.9 mW without the partitions | `make_signoff_3` |
+| DRC, LVS, antennas | clean | partition clean; top drc and lvs FAIL (see above), antennas clean | `make_signoff_3` |
 | Antenna ratio, only a real diode protects | the kit's ratio of 200 | FAIL: 1 net at 200.4 in the partition, 1 at 200.1 at the top (9 nets up to 236.0 before the SRAM diodes) | `make antenna-pfb`, `make antenna-top` in `make_signoff_3` |
 | Scan shift, 11 chains | every chain shifts | 36,450 scan flops, 4,273-cycle shift matches | `make scan-sim` in `make_signoff_3` |
 | Memory BIST on 15 SRAMs, TAP | passes on the final netlist | bist and tap pass; a stuck read bit in each SRAM is reported | `make netlist-sim`, `make sram-faults` in `make_signoff_3` |
@@ -66,9 +67,11 @@ at the tree stage, the flow's final report reads as sign-off's, both
 levels close under both Liberty revisions of the standard cells, the
 bench checks the exact BIST run length and an own run checks that each of
 the 15 SRAMs reports a stuck read bit, and the outlines and supply taps
-are frozen in the limits. Open: the top's sign-off in one whole run, the
-strict antenna ratio at two nets, the partition's cell count against its
-ceiling, and a rebuild checked against the recorded figures.
+are frozen in the limits. Open: the top's sign-off (drc markers, and lvs
+and levels in a run that waits for the partition), the top's power
+without the partitions, the strict antenna ratio at two nets, the
+partition's cell count against its ceiling, and a rebuild checked against
+the recorded figures.
 
 ## Use
 
