@@ -106,8 +106,10 @@ The top's sign-off gave SIGNOFF FAIL with 26 checks passed (setup
 The top's sign-off was started by make_signoff.sh 9 minutes before the
 partition's passed, so lvs and levels found no judged partition.
 make_signoff.sh now waits for the partition's sign-off. The Metal1 pin
-markers were not diagnosed before this record was written; they lie over
-the partition u_pfb3 (MX), and top_signoff_8 had none. The top's power
+markers were not diagnosed before this record was written. The first lies
+over the partition u_pfb3 (MX), at (924.64, 92.74) in the partition's
+coordinates, within its SRAM u_ana.u_adl, where the partition's own DRC
+found nothing. top_signoff_8 had none. The top's power
 read 54.9 mW on the workload and its IR drop 0.21 %, against 303.35 mW
 and 0.70 % in top_signoff_8, which counted the partitions' 58.66 mW each
 through their Liberty views. The cause was not found in this session;
