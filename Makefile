@@ -321,8 +321,9 @@ antenna-pfb:
 # Both levels from their RTL to GDS, the partition's views, the sign-off
 # command on each level and the own checks (scripts/make_signoff.sh). Every
 # step runs, and the target fails at the end if one failed. The steps' exit
-# status is kept in $(CHECKS)/signoff.status. SIGNOFF_RECORD=1 makes both
-# sign-off runs write runs/signoff.csv.
+# status is kept in $(CHECKS)/signoff.status. SIGNOFF_RECORD names the
+# levels whose sign-off writes runs/signoff.csv (bfn_pfb, bfn_top, or 1 for
+# both); the others are checked against it.
 SIGNOFF_CORES ?= 8
 
 .PHONY: signoff build-pfb build-top

@@ -16,6 +16,7 @@ corners=${FLAT_CORNERS:-"slow fast"}
 modes=${FLAT_MODES:-"func mbist shift"}
 out=${FLAT_OUT:-build/flat_timing}
 limit=${FLAT_TIMEOUT:-3600}
+jobs=${FLAT_JOBS:-4}
 
 if ! command -v sta > /dev/null; then
     echo "flat_timing: no sta on the path"
@@ -28,32 +29,51 @@ mkdir -p "$out"
 # Sessions
 # ----------------------------------------------------------------------------
 
-failed=0
-verdicts=()
+session() {
+    local level=$1 revision=$2 corner=$3 mode=$4
+    local name=${level}_${revision}_${corner}_${mode}
+    FLAT_LEVEL=$level FLAT_REVISION=$revision FLAT_CORNER=$corner FLAT_MODE=$mode \
+        FLAT_REPORT=$out/$name.rpt \
+        timeout "$limit" sta -no_init -exit -threads 2 scripts/flat_timing.tcl \
+        > "$out/$name.log" 2>&1
+    echo $? > "$out/$name.status"
+}
+
+# FLAT_JOBS sessions at a time, two threads each
+sessions=()
 for level in $levels; do
     for revision in $revisions; do
         for corner in $corners; do
             for mode in $modes; do
-                name=${level}_${revision}_${corner}_${mode}
-                log=$out/$name.log
-                FLAT_LEVEL=$level FLAT_REVISION=$revision FLAT_CORNER=$corner FLAT_MODE=$mode \
-                    FLAT_REPORT=$out/$name.rpt \
-                    timeout "$limit" sta -no_init -exit -threads 2 scripts/flat_timing.tcl \
-                    > "$log" 2>&1
-                status=$?
-                verdict=$(grep -E '^(PASS|FAIL) ' "$log" | tail -n 1)
-                if [ $status -ne 0 ] || [[ $verdict != PASS* ]]; then
-                    failed=$((failed + 1))
-                    if [[ $verdict != FAIL* ]]; then
-                        verdict="FAIL $level $revision $corner $mode: sta exit $status, see $log"
-                    fi
-                fi
-                echo "== $level $revision $corner $mode"
-                grep '^flat_timing: ' "$log"
-                verdicts+=("$verdict")
+                rm -f "$out/${level}_${revision}_${corner}_${mode}.status"
+                while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
+                    wait -n
+                done
+                session "$level" "$revision" "$corner" "$mode" &
+                sessions+=("$level $revision $corner $mode")
             done
         done
     done
+done
+wait
+
+failed=0
+verdicts=()
+for entry in "${sessions[@]}"; do
+    read -r level revision corner mode <<< "$entry"
+    name=${level}_${revision}_${corner}_${mode}
+    log=$out/$name.log
+    status=$(cat "$out/$name.status" 2>/dev/null || echo "none")
+    verdict=$(grep -E '^(PASS|FAIL) ' "$log" 2>/dev/null | tail -n 1)
+    if [ "$status" != 0 ] || [[ $verdict != PASS* ]]; then
+        failed=$((failed + 1))
+        if [[ $verdict != FAIL* ]]; then
+            verdict="FAIL $level $revision $corner $mode: sta exit $status, see $log"
+        fi
+    fi
+    echo "== $level $revision $corner $mode"
+    grep '^flat_timing: ' "$log" 2>/dev/null
+    verdicts+=("$verdict")
 done
 
 # ----------------------------------------------------------------------------

@@ -12,7 +12,15 @@ cd "$(dirname "$0")/.."
 
 checks=build/checks
 status=$checks/signoff.status
-record=${SIGNOFF_RECORD:+--record}
+
+# SIGNOFF_RECORD names the levels whose sign-off writes runs/signoff.csv
+# (--record): bfn_pfb, bfn_top, or 1 for both. A level not named is checked
+# against the figures already recorded.
+recording() {
+    case " ${SIGNOFF_RECORD:-} " in
+        *" 1 "* | *" $1 "*) echo --record ;;
+    esac
+}
 mkdir -p "$checks"
 rm -f "$status"
 git rev-parse --short=12 HEAD > "$checks/signoff.commit"
@@ -38,7 +46,7 @@ step() {
 step build-pfb make --no-print-directory build-pfb
 
 partition_side() {
-    step signoff-pfb signoff run signoff/bfn_pfb.toml -j 4 $record --out build/signoff/bfn_pfb
+    step signoff-pfb signoff run signoff/bfn_pfb.toml -j 4 $(recording bfn_pfb) --out build/signoff/bfn_pfb
     step em-pfb make --no-print-directory em-pfb
 }
 partition_checks() {
@@ -59,7 +67,7 @@ step antenna-top make --no-print-directory antenna-top & antenna=$!
 # The top's LVS takes the partition's GDS as clean only once the
 # partition's own sign-off has passed
 wait $side
-step signoff-top signoff run signoff/bfn_top.toml -j 4 $record --out build/signoff/bfn_top & top=$!
+step signoff-top signoff run signoff/bfn_top.toml -j 4 $(recording bfn_top) --out build/signoff/bfn_top & top=$!
 for check in column-path tm2-top channels-top scan-sim netlist-sim; do
     step "$check" make --no-print-directory "$check"
 done

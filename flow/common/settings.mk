@@ -61,6 +61,11 @@ export SDC_SOURCE             = $(SDC_FILE)
 # Finishing
 # ----------------------------------------------------------------------------
 
+# After the last detailed route of each level, gates whose cumulative
+# antenna ratio lies within this many percent of the limit get a diode, then
+# the next drive (antenna_margin.tcl)
+export ANTENNA_RATIO_MARGIN = 10
+
 # Plain fillers only, because IHP decap cells break M1.b
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 

@@ -100,6 +100,7 @@ export POST_GLOBAL_ROUTE_TCL = $(PFB_DIR)/post_grt.tcl
 # another detailed route.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+export POST_DETAIL_ROUTE_TCL        = $(PFB_DIR)/post_drt.tcl
 
 # Fillers are placed after detailed routing by the stock step. Placed
 # before it, they left no room for the diodes of the antenna repair that

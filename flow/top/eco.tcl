@@ -241,6 +241,10 @@ if {[check_antennas -verbose -report_file $antenna_report]} {
   utl::error FLW 981 "Antenna violations remain after the ECO's routing (6_0_eco_antennas.log)."
 }
 
+# Gates close to the antenna limit get a diode, then the next drive
+source [file join [file dirname [info script]] .. common antenna_margin.tcl]
+antenna_margin_repair $route_args
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

@@ -218,6 +218,10 @@ if {[check_antennas]} {
   utl::error FLW 974 "Antenna violations remain after the slew repair's routing."
 }
 
+# Gates close to the antenna limit get a diode, then the next drive
+source [file join [file dirname [info script]] .. common antenna_margin.tcl]
+antenna_margin_repair $route_args
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

@@ -97,9 +97,10 @@ the scan shift through all 11 chains, the BIST and TAP runs on the final
 netlists, current density on sign-off's IR solution at both levels, the
 grid report at 1.25 times peak, and flat timing across the hierarchy
 under both Liberty revisions of the standard cells. Steps that need only
-the partition run beside the top's build. SIGNOFF_RECORD=1 makes both
-sign-off runs write `runs/signoff.csv`. The run takes about 2 hours at 8
-threads.
+the partition run beside the top's build. SIGNOFF_RECORD names the levels
+whose sign-off writes `runs/signoff.csv` (`bfn_pfb`, `bfn_top`, or `1` for
+both); a level not named is checked against the recorded figures. The run
+takes about 3 hours at 8 threads.
 
     make handoff
 
