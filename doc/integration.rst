@@ -16,8 +16,9 @@ own, and it runs at 138.24 MHz from one 1.2 V supply (1.08 V at the slow
 corner). Its signal pins lie on the west and east edges, and its supply
 enters at twelve landings on TopMetal2. The process monitor's keep-out
 takes the north-east ninth of the outline. The figures of this note come
-from the signed-off runs top_signoff_8 (layout top_eco_9) and pfb_signoff_3,
-and the grid figures from grid_peak125_1, unless a row names another run.
+from the whole run make_signoff_4 (commit e1e7aa3), in which both levels
+gave SIGNOFF PASS, and the grid figures from its grid report
+(grid_peak125_2), unless a row names another run.
 
 2 Pins
 ======
@@ -62,22 +63,23 @@ top joins from TopMetal2 at every crossing.
 
 The clocks and their sources are given in the following table. The mean
 arrival is the clock latency from the pin to the block's registers, as
-the sign-off runs measured it at the slow, typical and fast corners.
+the top's sign-off in make_signoff_4 measured it at the slow, typical and
+fast corners.
 
 =========  ==========  ============  ========  ===============  ===========================
 Clock      Pin         Frequency     Source    Shift mode       Mean arrival (ns)
 =========  ==========  ============  ========  ===============  ===========================
-``clk``    west, M3    138.24 MHz    core      50 ns            3.85, 2.45, 1.70
-``fclk``   east, M3    122.88 MHz    framer    50 ns            0.66, 0.42, 0.27
-``tck``    east, M3    10 MHz        tester    100 ns           0.86, 0.53, 0.35
+``clk``    west, M3    138.24 MHz    core      50 ns            3.89, 2.48, 1.71
+``fclk``   east, M3    122.88 MHz    framer    50 ns            0.66, 0.41, 0.27
+``tck``    east, M3    10 MHz        tester    100 ns           0.94, 0.59, 0.38
 =========  ==========  ============  ========  ===============  ===========================
 
 The three clocks are asynchronous to each other. Every crossing goes
 through a synchronizer or is qualified by one (specification, section 6.3),
 and the SDC bounds each crossing to 7.0 ns with no hold check. ``fclk``
 must keep running while ``frst_n`` is released. Each partition's clock
-pin adds 1.30 to 1.62 ns of its own tree at the slow corner, which the
-top's tree allows for.
+pin adds a mean of 1.96 ns of its own tree at the slow corner (the
+partition's sign-off in make_signoff_4), which the top's tree allows for.
 
 3.2 Port budgets
 ----------------
@@ -147,7 +149,7 @@ stands (section 9).
 
 The ``clk`` and ``fclk`` domains have full scan on 11 chains, each on its
 own ``scan_in`` and ``scan_out`` pin. The TAP's flops stay functional. The
-chains are given in the following table (``make scan-sim`` on top_eco_9).
+chains are given in the following table (``make scan-sim`` in make_signoff_4).
 
 ===========  ==========  ===========  =====================================
 Chains       Clock       Length       Owner
@@ -200,28 +202,29 @@ are described in the interface specification, section 6.
 
 Each rail enters at six package-fed taps on TopMetal2, a VDD and a VSS
 landing side by side (specification, section 8.2), and the grid is sized
-for these taps only. The peak workload draws 303.35 mW at the slow corner
-(top_signoff_8), which is 280.88 mA a rail at 1.08 V and 351.1 mA at 1.25
-times peak. Its share by tap is given in the following table (grid_peak125_1).
+for these taps only. The peak workload draws 293.32 mW at the slow corner
+(make_signoff_4), which is 271.6 mA a rail at 1.08 V and 339.5 mA at 1.25
+times peak. Its share by tap is given in the following table (grid_peak125_2).
 
 =====  ====================  ====================  ==================  =========  ===========
 Tap    VDD landing (um)      VSS landing (um)      TopMetal2, TopVia2  Peak (mA)  x 1.25 (mA)
 =====  ====================  ====================  ==================  =========  ===========
-S1     1,367.52, 20.48       1,367.52, 45.48       20 um, 160 cuts     11.8       14.8
-S2     2,735.04, 20.48       2,735.04, 45.48       20 um, 120 cuts     8.4        10.5
-S3     4,102.56, 20.48       4,102.56, 45.48       20 um, 60 cuts      92.5       115.7
-N1     1,367.52, 2,712.46    1,367.52, 2,687.46    20 um, 160 cuts     18.8       23.5
-W1     22.00, 915.48         45.00, 885.48         24 um, 120 cuts     69.5       86.8
-W2     22.00, 1,815.48       45.00, 1,845.48       24 um, 120 cuts     84.5       105.7
+S1     1,367.52, 20.48       1,367.52, 45.48       20 um, 160 cuts     11.5       14.4
+S2     2,735.04, 20.48       2,735.04, 45.48       20 um, 120 cuts     8.0        10.0
+S3     4,102.56, 20.48       4,102.56, 45.48       20 um, 60 cuts      86.8       108.5
+N1     1,367.52, 2,712.46    1,367.52, 2,687.46    20 um, 160 cuts     18.6       23.3
+W1     22.00, 915.48         45.00, 885.48         24 um, 120 cuts     67.6       84.5
+W2     22.00, 1,815.48       45.00, 1,845.48       24 um, 120 cuts     83.7       104.6
 =====  ====================  ====================  ==================  =========  ===========
 
 The landing is the centre of the square that sign-off feeds, and the
 current is the larger of the two rails. The TopVia2 count is that of
 the arrays under the landing or, for S1, S2 and N1, of the nearest array
 on each side along the ring. At 1.25 times peak the static drop of VDD, the
-worse rail, is 0.873% of the supply at the top and 0.047% in the
-partition, 0.920% together against the 2% of the specification, and the worst grid shape carries
-30.1% of its DC limit against the bar of 70% (grid_peak125_1). The chip's
+worse rail, is 0.866% of the supply at the top and 0.049% in the
+partition, 0.915% together against the 2% of the specification, and the
+worst grid shape carries 18.4% of its DC limit against the bar of 70%
+(grid_peak125_2). The chip's
 own drop from the package to the landings is not part of these figures.
 
 7 Views
@@ -275,25 +278,18 @@ Power, and so the tap currents              the SRAMs' Liberty tables (a fixed e
 SRAM timing at the fast corner              the kit's fast view at -55 C against -40 C for
                                             the standard cells
 Top-level drop                              each partition as its abstract with its own
-                                            run's 58.66 mW at its TopMetal1 pins
+                                            run's 59.61 mW at its TopMetal1 pins
 ==========================================  ==================================================
 
 9 Open items
 ============
 
 The items that integration must still check are given in the following
-table. The first three are the open items of the sign-off record.
+table. The first is the open item of the sign-off record.
 
 ====================  ==================================================================
 Item                  What remains
 ====================  ==================================================================
-Top sign-off          the top's sign-off in make_signoff_3 failed lvs and levels, as it
-                      started before the partition had passed, and drc on 7,168
-                      off-grid Metal1 pin markers. The views of this note come from
-                      stage-by-stage runs
-Antenna ratios        1 net at 200.4 inside ``bfn_pfb`` and 1 at 200.1 at the top reach
-                      the ratio with no diode when only a real diode counts. Sign-off
-                      and the kit's deck pass them
 Partition size        35,470 logic cells against a ceiling of 34,000
 Antenna data          neither abstract carries antenna figures, so the chip's antenna
                       check must read the GDS at the block's pins

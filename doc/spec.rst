@@ -570,6 +570,36 @@ testbench's workload run on the final netlist. The first estimate is 150 to
 250 mW, with the 15 SRAMs at 16 to 75 uW/MHz each (the two-port buffers
 counting both ports).
 
+8.4 Sizes from the solution
+---------------------------
+
+The peak workload drew 293.32 mW at the slow corner in the whole run
+make_signoff_4 (59.61 mW in each partition), which is 271.6 mA a rail at
+1.08 V and 339.5 mA at 1.25 times peak. The grid's main sizes follow from
+the static solution of that run at 1.25 times peak (the grid report at
+1.25 times peak, record grid_peak125_2), as given in the following table.
+Each needed size is the current at 1.25 times peak over 70% of the DC
+limit of section 8.3.
+
+====================  ==============  ==============  ==================  ==========
+Part                  Current x 1.25  Needed          Drawn               Share
+====================  ==============  ==============  ==================  ==========
+S3 landing, TopMetal2 108.5 mA        9.7 um          20 um               33.9%
+W2 landing, TopMetal2 104.6 mA        9.3 um          24 um               27.2%
+W2 TopVia2 array      61.7 mA         9 cuts          120 cuts            5.1%
+West ring, TopMetal1  36.4 mA         3.5 um          20 um               12.1%
+South ring, TopMetal2 52.6 mA         4.7 um          20 um               16.4%
+Hub strap, TopMetal1  19.8 mA         1.9 um          12 um               11.0%
+Metal5 strap          1.05 mA         0.75 um         4 um                13.1%
+Partition pin, TM1    2.29 mA         0.22 um         3 um                5.1%
+====================  ==============  ==============  ==================  ==========
+
+The landings are set by the drop, not by the current: at the drawn widths
+the top drops 0.87% (VDD) at 1.25 times peak against its 1.5%, and the
+partition 0.05% against its 0.5%, so the sum is 0.92% against 2%. The
+worst grid shape of either level carries 18.4% of its DC limit, a Metal4
+via pad on the supply bars of the hub's SRAM over tap S3.
+
 9 Budgets
 =========
 

@@ -3,24 +3,27 @@
    ===========================================================================
 
 ###############################################
-Supply grid at 1.25 times peak, grid_peak125_1
+Supply grid at 1.25 times peak, grid_peak125_2
 ###############################################
 
 1 Run
 =====
 
-scripts/grid_report.py read the IR solutions of the two signed-off runs,
-top_signoff_8 (bfn_top on top_eco_9) and pfb_signoff_3 (bfn_pfb), and
-their routed databases. Both solutions are static, at the slow corner
-(1.08 V) and at the power of the workload run on the final netlist, with
-303.35 mW at the top (each partition counted at its own 58.66 mW) and
-58.66 mW in the partition. The run took 1 minute 35 seconds::
+scripts/grid_report.py (``make grid-report``) read the IR solutions of the
+two sign-off runs of the whole run make_signoff_4 (commit e1e7aa3), both
+SIGNOFF PASS, and their routed databases. Both solutions are static, at
+the slow corner (1.08 V) and at the power of the workload run on the
+final netlist, with 293.32 mW at the top (each partition counted at its
+own 59.61 mW) and 59.61 mW in the partition. The step took 3 minutes in
+that run::
 
-    python3 scripts/grid_report.py --top-run build/signoff/top_signoff_8 \
-      --pfb-run build/signoff/bfn_pfb --out build/handoff_dev/grid_report
+    python3 scripts/grid_report.py --top-run build/signoff/bfn_top \
+      --pfb-run build/signoff/bfn_pfb --top-odb .../bfn_top/base/6_final.odb \
+      --pfb-odb .../bfn_pfb/base/6_final.odb --out build/checks/grid_report
 
-The figures below will be refreshed from the sign-off runs of the next
-``make signoff``, whose folders are the script's defaults.
+The figures below are taken from its report (grid_report.txt and
+grid_report.json). The earlier record of this file, grid_peak125_1 on the
+stage-by-stage runs top_signoff_8 and pfb_signoff_3, is in the history.
 
 2 Scaling to 1.25 times peak
 ============================
@@ -39,7 +42,7 @@ current is slightly pessimistic. The factor also keeps the peak workload's
 spatial distribution, so a workload with a different hot spot is not
 covered. The report checks the fixed-current model on each rail: the
 current that leaves the sources equals the run's power over the supply to
-0.01% (280.87 mA at the top, 54.32 mA in the partition).
+0.01% (271.59 mA at the top, 55.19 mA in the partition).
 
 3 Static drop
 =============
@@ -49,19 +52,19 @@ of the 1.08 V supply. The ground rail's bounce counts as its drop. Each
 level's bar is its share of the specification at peak (1.2% and 0.4%)
 times 1.25, and the sum of the two levels is held to 2%.
 
-=====  =========  =======  ========  ===========  =====================
+=====  =========  =======  ========  ===========  ==========================
 Rail   Level      Peak     x 1.25    Bar x 1.25   Worst pin
-=====  =========  =======  ========  ===========  =====================
-VDD    bfn_top    0.699%   0.873%    1.50%        ``u_pfb3`` supply pin
-VDD    bfn_pfb    0.038%   0.047%    0.50%        a filler cell
-VDD    sum        0.736%   0.920%    2.00%
-VSS    bfn_top    0.653%   0.816%    1.50%        ``u_pfb3`` supply pin
-VSS    bfn_pfb    0.038%   0.048%    0.50%        ``clkbuf_6_1_0_clk_regs``
-VSS    sum        0.691%   0.864%    2.00%
-=====  =========  =======  ========  ===========  =====================
+=====  =========  =======  ========  ===========  ==========================
+VDD    bfn_top    0.693%   0.866%    1.50%        ``u_pfb3`` supply pin
+VDD    bfn_pfb    0.039%   0.049%    0.50%        ``clkbuf_6_24_0_clk_regs``
+VDD    sum        0.732%   0.915%    2.00%
+VSS    bfn_top    0.647%   0.809%    1.50%        ``u_pfb3`` supply pin
+VSS    bfn_pfb    0.039%   0.048%    0.50%        ``clkbuf_5_16_0_clk_regs``
+VSS    sum        0.685%   0.857%    2.00%
+=====  =========  =======  ========  ===========  ==========================
 
-In millivolts the top drops 9.43 mV (VDD) and 8.81 mV (VSS) at 1.25 times
-peak and the partition 0.51 mV and 0.52 mV. The sum adds the worst pin of
+In millivolts the top drops 9.35 mV (VDD) and 8.73 mV (VSS) at 1.25 times
+peak and the partition 0.53 mV and 0.52 mV. The sum adds the worst pin of
 each level, wherever it lies, so it bounds the drop at any cell. It is
 close to the real figure because the top's worst pin is a partition's
 supply pin. The voltage file, the solver's log and sign-off's report.json
@@ -80,28 +83,28 @@ layer with no grid shape.
 ===========  =====================  =====================  =====================  =====================
 Layer        bfn_top VDD            bfn_top VSS            bfn_pfb VDD            bfn_pfb VSS
 ===========  =====================  =====================  =====================  =====================
-Metal1       0.072 mA, 16.5%        0.132 mA, 30.1%        0.053 mA, 11.9%        0.049 mA, 11.2%
-Via1         0.060 mA, 3.8%         0.089 mA, 5.5%         0.040 mA, 1.4%         0.034 mA, 1.2%
+Metal1       0.043 mA, 9.8%         0.060 mA, 13.6%        0.048 mA, 10.9%        0.053 mA, 12.0%
+Via1         0.042 mA, 2.6%         0.042 mA, 2.6%         0.035 mA, 1.3%         0.041 mA, 1.5%
 Metal2       --                     --                     --                     --
-Via2         0.060 mA, 3.8%         0.089 mA, 5.5%         0.040 mA, 1.4%         0.034 mA, 1.2%
+Via2         0.042 mA, 2.6%         0.042 mA, 2.6%         0.035 mA, 1.3%         0.041 mA, 1.5%
 Metal3       --                     --                     --                     --
-Via3         0.060 mA, 3.8%         0.089 mA, 5.5%         0.040 mA, 1.4%         0.034 mA, 1.2%
-Metal4       1.725 mA, 19.5%        1.654 mA, 18.7%        --                     --
-Via4         0.060 mA, 3.8%         0.089 mA, 5.5%         0.040 mA, 1.4%         0.034 mA, 1.2%
-Metal5       0.643 mA, 8.0%         1.118 mA, 14.0%        0.071 mA, 1.8%         0.061 mA, 1.5%
-TopVia1      1.874 mA, 2.6%         2.043 mA, 2.8%         0.070 mA, 1.7%         0.079 mA, 1.9%
-TopMetal1    36.64 mA, 12.2%        36.16 mA, 12.1%        pins, see below        pins, see below
-TopVia2      62.40 mA, 5.2%         6.41 mA, 5.3%          --                     --
-TopMetal2    49.19 mA, 15.4%        56.19 mA, 17.6%        --                     --
+Via3         0.042 mA, 2.6%         0.042 mA, 2.6%         0.035 mA, 1.3%         0.041 mA, 1.5%
+Metal4       1.626 mA, 18.4%        1.559 mA, 17.6%        --                     --
+Via4         0.611 mA, 3.2%         0.042 mA, 2.6%         0.035 mA, 1.3%         0.041 mA, 1.5%
+Metal5       0.605 mA, 7.6%         1.046 mA, 13.1%        0.071 mA, 1.8%         0.061 mA, 1.5%
+TopVia1      1.764 mA, 2.4%         1.914 mA, 2.6%         0.070 mA, 1.7%         0.079 mA, 1.9%
+TopMetal1    36.40 mA, 12.1%        35.92 mA, 12.0%        pins, see below        pins, see below
+TopVia2      61.73 mA, 5.1%         6.341 mA, 5.3%         --                     --
+TopMetal2    46.09 mA, 14.4%        52.55 mA, 16.4%        --                     --
 ===========  =====================  =====================  =====================  =====================
 
-The worst share of any grid shape is 30.1%, on a Metal1 rail in the hub
-beside ``u_cto.u_ctout.u_mem``. The top's Metal4 figures are via pads on
-the supply bars of ``u_cti.u_ctin.u_mem`` over tap S3, and its TopVia2 and
-TopMetal1 figures are at the west taps and the west ring. Segments inside
-the supply pins of cells and SRAMs belong to the library and are listed
-but not judged. The worst of them reaches 50.9% (a 0.26 um cell pin on
-VSS at the top).
+The worst share of any grid shape is 18.4%, on a Metal4 via pad of the
+supply bars of ``u_cti.u_ctin.u_mem`` over tap S3 (VDD). The top's
+TopVia2 and TopMetal1 figures are at the west taps and the west ring.
+Segments inside the supply pins of cells and SRAMs belong to the library
+and are listed but not judged. The worst of them reaches 21.2% (a 4.42 um
+Metal4 SRAM supply pin on VDD at the top); the worst cell pin reaches
+16.2% (a 0.26 um Metal1 pin on VSS at the top).
 
 The partition is fed over its TopMetal1 pins, which the solver holds
 ideal, so no current along them is solved at either level. The worst pin
@@ -120,26 +123,26 @@ current and share at 1.25 times peak.
 ====  ====  ========  =========  ===========  ======  ===========  =========  ========
 Tap   Rail  TM2 (um)  Peak (mA)  x 1.25 (mA)  Share   TV2 cuts     TV2 (mA)   TV2 share
 ====  ====  ========  =========  ===========  ======  ===========  =========  ========
-S1    VDD   20        11.84      14.80        4.6%    160          19.46      1.2%
-S1    VSS   20        10.95      13.69        4.3%    160          18.31      1.1%
-S2    VDD   20        8.36       10.45        3.3%    120          17.79      1.5%
-S2    VSS   20        7.80       9.75         3.0%    120          16.48      1.4%
-S3    VDD   20        92.53      115.66       36.1%   60           21.12      3.5%
-S3    VSS   20        91.01      113.76       35.5%   60           20.96      3.5%
-N1    VDD   20        18.79      23.49        7.3%    160          21.31      1.3%
-N1    VSS   20        17.16      21.45        6.7%    160          19.43      1.2%
-W1    VDD   24        67.46      84.32        22.0%   120          51.53      4.3%
-W1    VSS   24        69.45      86.81        22.6%   120          49.48      4.1%
-W2    VDD   24        81.90      102.37       26.7%   120          62.40      5.2%
-W2    VSS   24        84.53      105.66       27.5%   120          60.75      5.1%
+S1    VDD   20        11.49      14.37        4.5%    160          18.89      1.2%
+S1    VSS   20        10.64      13.29        4.2%    160          17.77      1.1%
+S2    VDD   20        7.98       9.98         3.1%    120          17.20      1.4%
+S2    VSS   20        7.45       9.31         2.9%    120          15.94      1.3%
+S3    VDD   20        86.80      108.50       33.9%   60           19.81      3.3%
+S3    VSS   20        85.26      106.57       33.3%   60           19.64      3.3%
+N1    VDD   20        18.61      23.27        7.3%    160          21.12      1.3%
+N1    VSS   20        17.00      21.25        6.6%    160          19.25      1.2%
+W1    VDD   24        65.67      82.09        21.4%   120          50.17      4.2%
+W1    VSS   24        67.59      84.49        22.0%   120          48.16      4.0%
+W2    VDD   24        81.03      101.29       26.4%   120          61.73      5.1%
+W2    VSS   24        83.65      104.57       27.2%   120          60.11      5.0%
 ====  ====  ========  =========  ===========  ======  ===========  =========  ========
 
-S3 is the worst tap at 36.1% of the TopMetal2 limit (51.6% of the bar, as
-``make em-top`` reports it). Most of its current runs along the south ring
-to the TopMetal1 straps of the hub, so the arrays under the landing carry
-only 21 mA of its 116 mA. The ring TopVia2 arrays of S1, S2 and N1 carry
-more than their tap because the ring also brings current from the other
-taps.
+S3 is the worst tap at 33.9% of the TopMetal2 limit (48.4% of the bar, as
+``make em-top`` reported it in make_signoff_4). Most of its current runs
+along the south ring to the TopMetal1 straps of the hub, so the arrays
+under the landing carry only 20 mA of its 109 mA. The ring TopVia2 arrays
+of S1, S2 and N1 carry more than their tap because the ring also brings
+current from the other taps.
 
 6 Checks of the report
 ======================
@@ -147,7 +150,8 @@ taps.
 The report stops with FAIL on a missing or unreadable input, and on any
 figure over its bar. It was run once on each of the following broken
 inputs, built in build/handoff_dev/bad from links to top_signoff_8 and
-pfb_signoff_3, and failed each time.
+pfb_signoff_3 (record grid_peak125_1), and failed each time. These were
+not repeated on make_signoff_4.
 
 ==========================================  ==============================================================
 Input                                       Result
@@ -158,7 +162,7 @@ every VDD pin voltage lowered by 2 mV       FAIL, VDD drops 9.5500 mV in its vol
 one current line with an x of ``x``         FAIL, ``ir/VSS.current.csv`` line 1000 is not a segment
 ==========================================  ==============================================================
 
-The bars were tried on the written record of this run. With the top's VDD
+The bars were tried on the written record of grid_peak125_1. With the top's VDD
 drop raised to 1.921% and the VSS landing of S3 set to 71.0% of its
 limit, the report's judgement returned both as findings, and it returns
 none on the figures as solved.

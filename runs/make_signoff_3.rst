@@ -119,6 +119,22 @@ listed in runs/mutants.rst (4, 90 and 110 are killed by the SRAM probe
 runs). A sign-off run of lvs alone, started after the partition had
 passed (build/signoff/top_lvs_after), had not ended either.
 
+4.1 Later diagnosis
+-------------------
+
+The drc markers and the missing power had the same cause as lvs and
+levels. With no passed run of the partition on its GDS, sign-off kept the
+partition's GDS as a block of the project's own, with the kit SRAMs inside
+it drawn in full: the first marker is a Metal1 pin of the SRAM's own cell
+RM_IHPSG13_1P_BLDRV, placed at a 1 nm offset inside
+RM_IHPSG13_1P_COLCTRL2, inside u_ana.u_adl of u_pfb3 (read from
+drc/checked.gds). In top_signoff_8, whose partition run had passed, the
+checked GDS held the partitions flat with the SRAMs as black boxes. The
+power check likewise counts each partition with its own run's power, and
+power/instances.tsv of this run gave the four partitions 0 mW. In
+make_signoff_4, where the top's sign-off waited for the partition's,
+drc passed and the top read 293.32 mW.
+
 5 Not run or not finished
 =========================
 

@@ -83,5 +83,8 @@ pfb_final_dio,bfn_pfb,6_final,0.236,,0.018,,,,SRAM input diodes on the clean reb
 pfb_antenna_dio,bfn_pfb,antenna,,,,,,,strict antenna check on pfb_final_dio: 2 nets over 200 at the turned SRAM (218.8 and 200.8)
 make_signoff_2,both,signoff,-0.062,,,,,,clean checkout of 51be758 stopped after the partition failed design slack and electrical
 pfb_final_t2,bfn_pfb,6_final,0.223,,0.047,,,,hold repair on the platform fast view: flat timing passes under both Liberty revisions
-make_signoff_3,both,signoff,0.166,,0.048,,0,,clean checkout of 55e07ae: partition SIGNOFF PASS and top sign-off not ended at commit time
+make_signoff_3,both,signoff,0.166,,0.048,,0,,clean checkout of 55e07ae: partition SIGNOFF PASS; top FAIL as its sign-off started before the partition passed
 release_pfb_1,bfn_pfb,signoff,0.166,,0.048,,0,,signoff --release on the make_signoff_3 partition: SIGNOFF PASS with release true
+ci_e1e7aa3,both,ci,,,,,,,clean-clone make ci with an empty HOME: passed in 11 minutes
+make_signoff_4,both,signoff,0.166,,0.048,,0,,clean checkout of e1e7aa3: SIGNOFF PASS at both levels and every own check passes
+release_pfb_2,bfn_pfb,signoff,0.166,,0.048,,0,,signoff --release on the make_signoff_4 partition: SIGNOFF PASS with release true

@@ -184,5 +184,12 @@ typical     0.061 ns             0.061 ns
 fast        0.042 ns             0.043 ns
 ==========  ===================  ===================
 
-None of the 3,383 register clock pins is over 150 ps at any corner. The
-figures of the whole run are in its run record.
+None of the 3,383 register clock pins is over 150 ps at any corner.
+
+In the whole run make_signoff_4 (clean clone of e1e7aa3) the same report
+gave the worst register clock pin as 0.093, 0.060 and 0.041 ns at the
+slow, typical and fast corners, after the tree and after routing alike,
+with none over 150 ps. In its first round the slew stage of that run's
+ECO found seven SRAM input pins over their bar and no register clock pin
+over its own, and sign-off's clocks check read 60.4 ps at the typical
+corner.
