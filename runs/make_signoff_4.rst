@@ -23,9 +23,10 @@ three ways:
   limit a diode beside it, then the next drive, and routes those nets again;
 - flat timing runs four sessions at a time.
 
-The invocation ended at 03:25 with every step passed (runs/make_signoff_4_excerpts.txt). A clean-clone
-``make ci`` of the same commit, with an empty HOME, passed in 11 minutes
-beside it (ci_e1e7aa3 in runs/runs.csv).
+The invocation ended at 03:25 with every step passed; excerpts of its
+logs are in runs/make_signoff_4_excerpts.txt. A clean-clone ``make ci``
+of the same commit, with an empty HOME, passed in 11 minutes beside it
+(ci_e1e7aa3 in runs/runs.csv).
 
 2 Steps
 =======
