@@ -221,10 +221,14 @@ supply_taps.tcl           copy of the limits with one VDD tap 1 um off    ``1 ta
 grid_report.py            solver log removed, a blank worst-drop line     fails on each, naming the missing or unparsed line
 handoff.py                a view removed, a database newer than its views ``bfn_pfb_typ.lib`` missing, 8 stale views; nothing written
 bench fault sweep         injection removed from a copy of the bench      all 15 faulty runs fail (status ``0005`` for ``002d``)
+flat_timing.sh, four      top SPEF path pointing at a missing file (one   ``FAIL flat timing: 1 of 1 sessions failed, no slack figures``,
+sessions at a time        session, on make_signoff_3's sign-off outputs)  exit 1
 ========================  ==============================================  ==============================================================
 
 The bench's sweep and run length checks are described with the mutants
-(runs/mutants.rst). The handoff and grid report runs were made on the
+(runs/mutants.rst). The four-at-a-time version of flat_timing.sh was also
+run on two good sessions of the same outputs (top, 0.1.3, slow and fast
+func) and passed them in 2 minutes 26 seconds. The handoff and grid report runs were made on the
 stage-by-stage layouts top_eco_9 and pfb_final_13 with their sign-off runs.
 
 8 SRAM probe runs
