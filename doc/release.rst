@@ -19,9 +19,14 @@ Both levels gave SIGNOFF PASS in that run, and every own check of the run
 passed, so the design is signed off by the specification's definition.
 The partition ``bfn_pfb`` passed its record check against the figures of
 the earlier whole run make_signoff_3; the top ``bfn_top`` recorded its
-figures in that run. ``signoff run --release`` on the partition's
-databases gave SIGNOFF PASS with release true. The figures are in the
-run record make_signoff_4 and the README.
+figures in that run. ``signoff run --release`` on the databases of each
+level gave SIGNOFF PASS with release true (the partition 29 checks, the
+top 30). The top's release run left out the kit's extra rules, which a
+release of over 10,000 cells does not run, and the density rules; it took
+the partitions and the kit's SRAMs as black boxes in drc and lvs, the
+partitions on the strength of their own passed run. Its record check read
+the figures that the same layout had written. The figures are in the run
+record make_signoff_4 and the README.
 
 2 Contents
 ==========
@@ -91,10 +96,6 @@ The following weaknesses are known and not open items:
 The following were not run for this release, or did not end before it
 was committed:
 
-- ``signoff run --release`` on the top: its first attempt beside the
-  run was stopped by the machine running out of memory (two top sign-offs
-  and the partition's release run at once) before drc, lvs and mutants
-  ended; a second attempt had not ended when this note was written;
 - a rebuild of the top from the committed flow, with make_signoff_4's
   partition, checked against the top's recorded figures, had not ended
   when this note was written.

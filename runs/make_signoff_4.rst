@@ -144,8 +144,13 @@ the kit's standard-cell Liberty. The partition's hold under 0.1.4 has
 
 - ``signoff run --release`` on the partition (build/signoff/release_pfb):
   SIGNOFF PASS, release true, 29 checks.
-- ``signoff run --release`` on the top (build/signoff/release_top): see
-  section 7.
+- ``signoff run --release`` on the top (build/signoff/release_top),
+  started at 03:29 on its own: SIGNOFF PASS, release true, 30 checks. It
+  left out the kit's extra rules (a release of over 10,000 cells) and the
+  density rules, and took the partitions (passed in their own run) and the
+  kit's SRAMs as black boxes in drc and lvs. Its record check compared the
+  layout with the figures that the top's sign-off of this run had written
+  from it, so it shows no rebuild.
 - ``make handoff``: PASS, 27 files in build/handoff with MANIFEST.tsv,
   commit e1e7aa34c1df, both sign-off verdicts PASS.
 - scripts/draw_floorplan.py drew runs/top_floorplan.png from the top's
@@ -154,11 +159,11 @@ the kit's standard-cell Liberty. The partition's hold under 0.1.4 has
 7 Not run or not finished
 =========================
 
-- ``signoff run --release`` on the top: the first attempt, started beside
-  the top's sign-off and the partition's release run, was stopped by the
-  machine running out of memory (the kernel killed its main process at
-  02:45, after 20 checks had passed and before drc, lvs and mutants
-  ended). A second attempt was started at 03:29 on its own.
+- The first attempt at ``signoff run --release`` on the top, started at
+  02:33 beside the top's sign-off and the partition's release run, was
+  stopped by the machine running out of memory: the kernel killed its
+  main process at 02:45, after 20 checks had passed and before drc, lvs
+  and mutants ended. The second attempt is the one in section 6.
 - No rebuild of the top has yet been checked against the figures that this
   run recorded. A rebuild of the top alone from commit 95ff33f, with this
   run's partition copied in, was started at 03:19.

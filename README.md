@@ -31,7 +31,7 @@ the kit's SRAM Liberty views.
 | --- | --- | --- | --- |
 | Throughput | 8 beam samples every 9 cycles | 9.00 cycles per beam set | bench `workload` in `make_signoff_4` |
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks, record among them; with --release release true | `make_signoff_4` |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks (record written by the run) | `make_signoff_4` |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks (record written by the run); with --release 30 checks, release true | `make_signoff_4` |
 | Setup, slow corner, 7.233 ns, every mode | slack >= 0 | partition +0.166 ns, top +0.195 ns | `make_signoff_4` |
 | Hold, every corner | slack >= 0 | partition +0.048 ns, top +0.056 ns | `make_signoff_4` |
 | Flat timing, Liberty 0.1.3 and 0.1.4 | slack >= 0 | top 0.1.3 +0.134 / +0.052 ns, 0.1.4 +0.098 / +0.019 ns; partition 0.1.4 +0.084 / +0.004 ns (setup / hold) | `make flat-timing` in `make_signoff_4` |
