@@ -84,9 +84,9 @@ The following weaknesses are known and not open items:
 - under the kit's Liberty revision 0.1.4 the partition's hold margin is
   +0.004 ns at the fast corner in flat timing (+0.048 ns under the
   platform's 0.1.3, which sign-off reads);
-- four gates at the top and one in the partition stay within 10 % of the
-  antenna limit by the router's reading (182.9 to 194.5 of 200), scan
-  flops at their largest drive; the strict check passes them;
+- two gates at the top and one in the partition stay within 10 % of the
+  antenna limit by the router's reading (188.5 to 193.0 of 200), scan
+  inputs of flops at their largest drive; the strict check passes them;
 - the surviving mutants of runs/mutants.rst, of which 92 (a March engine
   that reports done early) is seen by no test at the pins.
 
