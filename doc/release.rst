@@ -72,9 +72,6 @@ Item                   Figure and cause
 =====================  ==================================================================
 Partition size         35,470 logic cells against the limits' ceiling of 34,000 (the
                        sign-off size check, whose bar is 51,000, passes)
-Top record rebuild     the top's figures in runs/signoff.csv were written by
-                       make_signoff_4 itself; a rebuild of the top checked against
-                       them is given in section 4
 Keep-out abstract      the top's LEF obstructs the whole outline, keep-out included
                        (integration notes, section 9)
 =====================  ==================================================================
@@ -93,9 +90,13 @@ The following weaknesses are known and not open items:
 4 Not run
 =========
 
-The following were not run for this release, or did not end before it
-was committed:
+The following were not run for this release:
 
-- a rebuild of the top from the committed flow, with make_signoff_4's
-  partition, checked against the top's recorded figures, had not ended
-  when this note was written.
+- a whole ``make signoff`` with both levels' figures committed and neither
+  level recording. The partition's record was checked on a whole rebuild
+  (make_signoff_4 against make_signoff_3), and the top's on a rebuild of
+  the top alone from commit 95ff33f with make_signoff_4's partition
+  copied in, which gave an identical DEF and SIGNOFF PASS with record
+  among its 30 checks (run record make_signoff_4, section 7);
+- the kit's extra rules and density rules at the top, which a release of
+  over 10,000 cells leaves out.

@@ -156,14 +156,29 @@ the kit's standard-cell Liberty. The partition's hold under 0.1.4 has
 - scripts/draw_floorplan.py drew runs/top_floorplan.png from the top's
   6_final.odb.
 
-7 Not run or not finished
-=========================
+7 Rebuild of the top
+====================
+
+A rebuild of the top was made from a clean clone of commit 95ff33f, which
+holds the top's figures recorded by this run in runs/signoff.csv. To fit
+the session, the clone took this run's partition (build/pfb and
+build/signoff/bfn_pfb) as copies, and ran ``make build-top`` at 8 threads
+from 03:19 and then ``signoff run signoff/bfn_top.toml`` without
+--record, with an empty HOME. The top's final netlist and DEF came out
+identical to this run's (equal MD5 sums of 6_final.v and 6_final.def).
+The sign-off gave SIGNOFF PASS bfn_top with 30 checks, record among them,
+16 of 16 figures equal to the recorded ones (setup +0.195 ns, hold
++0.056 ns, 293.32 mW). The partition was not rebuilt in this clone; its
+rebuild check is the record check of this run against make_signoff_3's
+figures (section 3).
+
+8 Not run
+=========
 
 - The first attempt at ``signoff run --release`` on the top, started at
   02:33 beside the top's sign-off and the partition's release run, was
   stopped by the machine running out of memory: the kernel killed its
   main process at 02:45, after 20 checks had passed and before drc, lvs
   and mutants ended. The second attempt is the one in section 6.
-- No rebuild of the top has yet been checked against the figures that this
-  run recorded. A rebuild of the top alone from commit 95ff33f, with this
-  run's partition copied in, was started at 03:19.
+- No whole ``make signoff`` has yet been run with the record of both
+  levels committed and neither level recording.

@@ -89,3 +89,4 @@ ci_e1e7aa3,both,ci,,,,,,,clean-clone make ci with an empty HOME: passed in 11 mi
 make_signoff_4,both,signoff,0.166,,0.048,,0,,clean checkout of e1e7aa3: SIGNOFF PASS at both levels and every own check passes
 release_pfb_2,bfn_pfb,signoff,0.166,,0.048,,0,,signoff --release on the make_signoff_4 partition: SIGNOFF PASS with release true
 release_top_1,bfn_top,signoff,0.195,,0.056,,0,,signoff --release on the make_signoff_4 top: SIGNOFF PASS with release true
+top_rebuild_1,bfn_top,signoff,0.195,,0.056,,0,,top rebuilt from a clean clone of 95ff33f with make_signoff_4 partition: identical DEF and record passes

@@ -16,7 +16,9 @@ The design is signed off by the specification's definition: one
 `bfn_pfb` and for the top `bfn_top`, and every own check of the run
 passed. The partition's record check in that run compared its figures with
 those recorded by the earlier whole run make_signoff_3 and passed; the
-top's figures were recorded by make_signoff_4 itself. One item stays open
+top's figures were recorded by make_signoff_4, and a rebuild of the top
+from the committed record gave an identical layout and passed its record
+check (top_rebuild_1). One item stays open
 in `signoff/pending`: the partition has 35,470 logic cells against the
 limits' ceiling of 34,000 (the sign-off size check passes).
 
@@ -64,9 +66,8 @@ run, the top's power counts the partitions', the strict antenna check
 passes at both levels after a margin of 10% on the ratio in the flow,
 flat timing of the whole hierarchy passes under both Liberty revisions,
 and the hand-off and the grid report at 1.25 times peak were made from
-the run. Open: the partition's cell count against its ceiling, and a
-rebuild of the top checked against its recorded figures (doc/release.rst,
-section 4).
+the run, and a rebuild of the top passed its record check. Open: the
+partition's cell count against its ceiling (doc/release.rst, section 3).
 
 ## Use
 
