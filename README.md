@@ -18,9 +18,9 @@ passed. The partition's record check in that run compared its figures with
 those recorded by the earlier whole run make_signoff_3 and passed; the
 top's figures were recorded by make_signoff_4, and a rebuild of the top
 from the committed record gave an identical layout and passed its record
-check (top_rebuild_1). One item stays open
-in `signoff/pending`: the partition has 35,470 logic cells against the
-limits' ceiling of 34,000 (the sign-off size check passes).
+check (top_rebuild_1). One item stays open in `signoff/pending`: the
+partition has 35,470 logic cells against the limits' ceiling of 34,000
+(the sign-off size check passes).
 
 ## Targets and results
 
