@@ -23,25 +23,7 @@ foreach corner $::env(CORNERS) {
 # Scaled copy of a SPEF
 # ----------------------------------------------------------------------------
 
-proc ::write_scaled_spef {source target scale} {
-  set input [open $source r]
-  set output [open $target w]
-  set scaled 0
-  while {[gets $input line] >= 0} {
-    if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
-      puts $output "*C_UNIT [format %.6g [expr {$value * $scale}]] $unit"
-      set scaled 1
-      break
-    }
-    puts $output $line
-  }
-  fcopy $input $output
-  close $input
-  close $output
-  if {!$scaled} {
-    utl::error FLW 992 "No C_UNIT line in $source."
-  }
-}
+source [file join [file dirname [info script]] scaled_spef.tcl]
 
 # ----------------------------------------------------------------------------
 # One SPEF a corner

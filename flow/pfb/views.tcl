@@ -28,8 +28,16 @@ set ::pfb_sdc_mode     views
 read_sdc $::env(SDC_SOURCE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# The corner's own extraction: capacitance scaled as sign-off reads it at
+# this corner (slow 1.12, fast 0.88, typical as extracted)
+source [file join [file dirname [file normalize [info script]]] .. common scaled_spef.tcl]
 if {[file exists $::env(RESULTS_DIR)/$source.spef]} {
-  read_spef $::env(RESULTS_DIR)/$source.spef
+  set rc_scale [rc_scale $view_corner]
+  set corner_spef $view_dir/${source}_$view_corner.spef
+  write_scaled_spef $::env(RESULTS_DIR)/$source.spef $corner_spef $rc_scale
+  read_spef $corner_spef
+  file delete $corner_spef
+  utl::info FLW 956 "Parasitics of $source with capacitance x $rc_scale at corner $view_corner."
 } else {
   estimate_parasitics -placement
 }

@@ -1,10 +1,14 @@
 # ============================================================================
-# bfn_top.sdc : bfn_top constraints for the func, mbist and shift modes
+# bfn_top.sdc : bfn_top constraints for the func, mbist, shift and views modes
 # ============================================================================
 
 # Mode
 # Sign-off sets SIGNOFF_MODE for each [[mode]]. The flow runs without it and
 # leaves test_mode and scan_en free, so that shift paths get hold repair too.
+# flow/top/views.tcl sets BFN_MODE to views before it writes the Liberty
+# views for chip integration: the func clocks and case analysis, with no
+# uncertainty, no derate and undriven clock ports, since the chip's timer
+# adds its own to the views' arcs.
 if {[info exists ::SIGNOFF_MODE]} {
     set mode $::SIGNOFF_MODE
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
@@ -14,7 +18,7 @@ if {[info exists ::SIGNOFF_MODE]} {
 } else {
     set mode flow
 }
-if {$mode ni {flow func mbist shift}} {
+if {$mode ni {flow func mbist shift views}} {
     error "bfn_top.sdc: unknown mode $mode"
 }
 
@@ -35,21 +39,25 @@ create_clock -name clk  -period $clk_period  [get_ports clk]
 create_clock -name fclk -period $fclk_period [get_ports fclk]
 create_clock -name tck  -period $tck_period  [get_ports tck]
 
-set_clock_uncertainty -setup 0.22 [all_clocks]
-set_clock_uncertainty -hold  0.05 [all_clocks]
+if {$mode ne "views"} {
+    set_clock_uncertainty -setup 0.22 [all_clocks]
+    set_clock_uncertainty -hold  0.05 [all_clocks]
+}
 
 # On-chip variation
-set_timing_derate -early 0.95 -cell_delay
-set_timing_derate -late  1.05 -cell_delay
-set_timing_derate -early 0.95 -net_delay
-set_timing_derate -late  1.05 -net_delay
+if {$mode ne "views"} {
+    set_timing_derate -early 0.95 -cell_delay
+    set_timing_derate -late  1.05 -cell_delay
+    set_timing_derate -early 0.95 -net_delay
+    set_timing_derate -late  1.05 -net_delay
+}
 
 # ============================================================================
 # Test controls
 # ============================================================================
 
 # Both pins are static in every mode, so case analysis holds them.
-if {$mode in {func mbist}} {
+if {$mode in {func mbist views}} {
     set_case_analysis 0 [get_ports test_mode]
     set_case_analysis 0 [get_ports scan_en]
 } elseif {$mode eq "shift"} {
@@ -61,7 +69,13 @@ if {$mode in {func mbist}} {
 # Drivers and loads
 # ============================================================================
 
-set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+# write_timing_model adds the driver of a clock port to every arc of the
+# views, so the clock ports stay undriven there.
+if {$mode eq "views"} {
+    set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs -no_clocks]
+} else {
+    set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 # A clock gate enable on the spine had a 1.35 ns slew after the tree, and

@@ -2,12 +2,10 @@
 # eco.tcl : timing repair on the routed bfn_top
 # ============================================================================
 
-# Sign-off reads setup about 0.4 ns worse than the flow on the routed top
-# (run records top_signoff_1 and top_eco_3), mostly on long wires. This
-# stage repairs the routed database on its own extraction with margin to
-# spare and routes it again, which takes a few minutes at this size. It
-# reads 6_final and writes 6_1_fill, from which the stock steps write the
-# final report and the GDS again.
+# Timing repair after detailed routing, on the final report's extraction
+# with the capacitance scaled per corner as sign-off reads it, then routing
+# again. It reads 6_final and writes 6_1_fill, from which the stock steps
+# write the final report and the GDS again.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set_propagated_clock [all_clocks]
