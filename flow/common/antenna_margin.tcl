@@ -15,7 +15,8 @@
 #      nets are routed again;
 #   2. a gate still within the margin (the router may join the diode above
 #      the metal that needs it) gets the next drive of its cell, which has a
-#      larger gate area, and its nets are routed again.
+#      larger gate area, and its nets are routed again;
+#   3. a gate still over the limit itself gets a buffer in front of it.
 # Gates still within the margin afterwards are listed in the log; the
 # strict antenna check of make signoff judges the layout.
 #
@@ -175,6 +176,42 @@ proc antenna_margin_repair {route_args} {
       set near [antenna_near_gates $report $fraction]
     }
     utl::info FLW 996 "Antenna margin $margin %: [llength $sized] gates sized up one drive."
+  }
+
+  # Round 3: a gate still over the limit itself, at its largest drive, is
+  # moved behind an sg13g2_buf_8 beside it. The long wire then ends at the
+  # buffer's input, whose gate area is about three times a flop's.
+  set over [antenna_near_gates $report 1.0]
+  if {[dict size $over] > 0} {
+    set buffer  [[ord::get_db] findMaster sg13g2_buf_8]
+    set changed {}
+    set index   0
+    dict for {gate figures} $over {
+      lassign $gate name pin
+      set inst  [$block findInst $name]
+      set iterm [$inst findITerm $pin]
+      set net   [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      while {[$block findInst antenna_buffer_[incr index]] ne "NULL"} {}
+      set cell [odb::dbInst_create $block $buffer antenna_buffer_$index]
+      set local [odb::dbNet_create $block antenna_buffer_net_$index]
+      $iterm disconnect
+      $iterm connect $local
+      [$cell findITerm A] connect $net
+      [$cell findITerm X] connect $local
+      lassign [$inst getLocation] x y
+      $cell setLocation [expr {$x - [$buffer getWidth]}] $y
+      $cell setOrient [$inst getOrient]
+      $cell setPlacementStatus PLACED
+      lappend changed $cell $inst
+      utl::info FLW 999 "Antenna gate $name/$pin moved behind [$cell getName]."
+    }
+    global_connect
+    antenna_reroute $changed $route_args
+    check_antennas -verbose -report_file $report
+    set near [antenna_near_gates $report $fraction]
   }
 
   dict for {gate figures} $near {

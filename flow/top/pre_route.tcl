@@ -81,3 +81,17 @@ global_connect
 detailed_placement
 check_placement -verbose
 utl::info FLW 962 "Antenna diodes: $port_diodes at input pins, $gate_diodes at gates driven by partitions."
+
+# ----------------------------------------------------------------------------
+# Pin access
+# ----------------------------------------------------------------------------
+
+# With the detailed router's pin access loaded, the parasitic update after
+# the hold repair of global routing stopped on an inverter that setup
+# repair had resized (DRT-9419, run record top_grt_views_1). Global routing
+# takes its pin positions from the cells' shapes instead, and detailed
+# routing runs its own pin access as before.
+rename pin_access ""
+proc pin_access {args} {
+  utl::info FLW 969 "Pin access of the detailed router left to detailed routing."
+}
