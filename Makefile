@@ -16,9 +16,9 @@ help:
 	@echo "top bfn_top:       synth-top floorplan-top place-top cts-top grt-top"
 	@echo "                   route-top final-top eco-top views-top timing-top early-top"
 	@echo "                   clock-slew-top"
-	@echo "own checks:        four-state column-path flat-timing scan-sim netlist-sim"
+	@echo "own checks:        four-state column-path flat-timing scan-sim netlist-sim fill-margin"
 	@echo "                   em-pfb em-top tm2-top channels-top antenna-top antenna-pfb"
-	@echo "                   grid-report sram-faults"
+	@echo "                   grid-report sram-faults clock-arrival view-arcs"
 	@echo "whole design:      signoff (both levels to GDS, sign-off, own checks), handoff"
 	@echo "CI:                ci"
 	@echo "threads:           NUM_CORES=$(NUM_CORES)"
@@ -178,13 +178,19 @@ route-top: $(TOP_RESULTS)/5_1_grt.odb
 final-top:
 	$(TOP_FLOW) do-finish do-gds
 
-# Hand-off abstract and Liberty of the top, one corner a session (with
-# several loaded, the fast view gets the slow corner's delays)
+# Hand-off Liberty of the top, one corner a session (with several loaded,
+# the fast view gets the slow corner's delays), the abstract, a pin access
+# run on the abstract in a scratch design, and the check of all four
 .PHONY: views-top
 views-top:
-	$(TOP_FLOW) do-generate_abstract CORNERS=slow
-	$(TOP_FLOW) do-generate_abstract CORNERS=typ
-	$(TOP_FLOW) do-generate_abstract CORNERS=fast
+	rm -f $(TOP_RESULTS)/bfn_top.lef $(TOP_RESULTS)/bfn_top_*.lib
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/top/views.tcl CORNERS=slow RUN_LOG_NAME_STEM=views_slow
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/top/views.tcl CORNERS=typ  RUN_LOG_NAME_STEM=views_typ
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/top/views.tcl CORNERS=fast RUN_LOG_NAME_STEM=views_fast
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/top/abstract.tcl RUN_LOG_NAME_STEM=abstract
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/top/pin_access.tcl RUN_LOG_NAME_STEM=pin_access
+	python3 flow/top/check_views.py --rtl rtl/top/bfn_top.v \
+	  --odb $(TOP_RESULTS)/6_final.odb --views $(TOP_RESULTS)
 
 # Worst register clock pin slew after the tree and after routing, one corner
 # a session, into $(TOP_REPORTS)/clock_slew.txt
@@ -257,7 +263,7 @@ PFB_SIGNOFF = build/signoff/bfn_pfb
 TOP_SIGNOFF = build/signoff/bfn_top
 CHECKS      = build/checks
 
-.PHONY: sram-faults four-state em-pfb em-top tm2-top channels-top antenna-top antenna-pfb flat-timing column-path scan-sim \
+.PHONY: sram-faults four-state em-pfb em-top tm2-top channels-top antenna-top antenna-pfb flat-timing fill-margin clock-arrival view-arcs column-path scan-sim \
         netlist-sim
 
 # Bench's bist and handshake runs on the RTL with the SRAM probes bound
@@ -272,6 +278,40 @@ flat-timing:
 	FLAT_PFB_NETLIST=$(PFB_SIGNOFF)/layout/final.v \
 	FLAT_PFB_SPEF=$(PFB_SIGNOFF)/parasitics/CORNER.spef \
 	FLAT_OUT=$(CHECKS)/flat_timing scripts/flat_timing.sh
+
+# Clock arrival at the registers of both levels and at the partitions'
+# clock pins, one session a level and corner, for chip integration
+CLOCK_ARRIVAL = $(CHECKS)/clock_arrival
+
+clock-arrival:
+	python3 scripts/clock_arrival.py --top-results $(TOP_RESULTS) --pfb-results $(PFB_RESULTS) \
+	  --pfb-views $(PFB_VIEWS) --top-signoff $(TOP_SIGNOFF) --pfb-signoff $(PFB_SIGNOFF) \
+	  --out $(CLOCK_ARRIVAL) --jobs 2 --threads 2
+
+# Each level's Liberty views against its own sign-off port slack
+VIEW_ARCS = $(CHECKS)/view_arcs
+
+view-arcs:
+	python3 scripts/check_view_arcs.py --run $(PFB_SIGNOFF) --views $(PFB_VIEW_DIR) --cell bfn_pfb \
+	  --ports 'col_data[0]' 'up_data[0]' --work $(VIEW_ARCS)/bfn_pfb
+	python3 scripts/check_view_arcs.py --run $(TOP_SIGNOFF) --views $(TOP_RESULTS) --cell bfn_top \
+	  --ports 'col_data[0]' 'beam_data[0]' tms tdi tdo --work $(VIEW_ARCS)/bfn_top
+
+# Worst slack of both levels with every net's capacitance raised as a
+# stand-in for the chip's metal fill
+FILL_CAP_SCALES = 1.00 1.03 1.05 1.10
+FILL_MARGIN     = $(CHECKS)/fill_margin.txt
+
+fill-margin:
+	$(PFB_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/fill_margin.tcl \
+	  FILL_CAP_SCALES="$(FILL_CAP_SCALES)" RUN_LOG_NAME_STEM=fill_margin > /dev/null
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/fill_margin.tcl \
+	  FILL_CAP_SCALES="$(FILL_CAP_SCALES)" RUN_LOG_NAME_STEM=fill_margin > /dev/null
+	grep -h '^fill_margin:' $(PFB_WORK)/logs/ihp-sg13g2/bfn_pfb/$(PFB_VARIANT)/fill_margin.log \
+	  $(TOP_WORK)/logs/ihp-sg13g2/bfn_top/$(TOP_VARIANT)/fill_margin.log > $(FILL_MARGIN)
+	cat $(FILL_MARGIN)
+	test $$(grep -c 'worst slack -\?[0-9.]* ns$$' $(FILL_MARGIN)) -eq $$(( 4 * $(words $(FILL_CAP_SCALES)) ))
+	echo "fill-margin: $$(wc -l < $(FILL_MARGIN)) figures in $(FILL_MARGIN)"
 
 column-path:
 	python3 scripts/column_path.py

@@ -68,7 +68,7 @@ step antenna-top make --no-print-directory antenna-top & antenna=$!
 # partition's own sign-off has passed
 wait $side
 step signoff-top signoff run signoff/bfn_top.toml -j 4 $(recording bfn_top) --out build/signoff/bfn_top & top=$!
-for check in column-path tm2-top channels-top scan-sim netlist-sim; do
+for check in column-path tm2-top channels-top fill-margin scan-sim netlist-sim; do
     step "$check" make --no-print-directory "$check"
 done
 
@@ -80,6 +80,8 @@ wait $early $top
 step em-top make --no-print-directory em-top
 step grid-report make --no-print-directory grid-report
 step flat-timing make --no-print-directory flat-timing
+step view-arcs make --no-print-directory view-arcs
+step clock-arrival make --no-print-directory clock-arrival
 wait $antenna
 
 echo
