@@ -292,10 +292,12 @@ clock-arrival:
 VIEW_ARCS = $(CHECKS)/view_arcs
 
 view-arcs:
+	status=0; \
 	python3 scripts/check_view_arcs.py --run $(PFB_SIGNOFF) --views $(PFB_VIEW_DIR) --cell bfn_pfb \
-	  --ports 'col_data[0]' 'up_data[0]' --work $(VIEW_ARCS)/bfn_pfb
+	  --ports 'col_data[0]' 'up_data[0]' --work $(VIEW_ARCS)/bfn_pfb || status=1; \
 	python3 scripts/check_view_arcs.py --run $(TOP_SIGNOFF) --views $(TOP_RESULTS) --cell bfn_top \
-	  --ports 'col_data[0]' 'beam_data[0]' tms tdi tdo --work $(VIEW_ARCS)/bfn_top
+	  --ports 'col_data[0]' 'beam_data[0]' tms tdi tdo --work $(VIEW_ARCS)/bfn_top || status=1; \
+	exit $$status
 
 # Worst slack of both levels with every net's capacitance raised as a
 # stand-in for the chip's metal fill

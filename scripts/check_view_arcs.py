@@ -17,10 +17,13 @@ SESSION = ROOT / "scripts" / "view_arcs.tcl"
 ROLES = {"slow": r"slow|ss|wc", "typ": r"typ|tt|tc", "fast": r"fast|ff|bc"}
 CHECKS = {"slow": ["setup"], "typ": ["setup", "hold"], "fast": ["hold"]}
 
-# Tolerance terms, in ns or as a share of the cell delay in the arc and
-# the mean clock arrival (see tolerance())
+# Allowed difference between sign-off's slack and the prediction, in ns
+# (see tolerance()). The same port paths timed once with each standard-cell
+# Liberty revision moved by up to 3.5 % of the arc and the mean arrival
+# (tms of bfn_top at slow: 0.081 ns in 2.32 ns), so 4 % of those is
+# allowed at slow, on the side where the view reads less slack.
 ROUNDING = 0.001
-LIBRARY_SHARE = {"slow": 0.02, "typ": 0.0, "fast": 0.0}
+LIBRARY_SHARE = {"slow": 0.04, "typ": 0.0, "fast": 0.0}
 
 
 class CannotRun(Exception):
@@ -362,7 +365,8 @@ def next_edge(clock, edge, after):
 
 
 def predict(port, kind, check, sdc, view, corner_role, references, registers):
-    """The port's slack from the view and the SDC, with no derate, and the terms it was made of."""
+    """The slack that the view and the SDC give with no derate, the move of the path's register
+    against the reference pin under sign-off's clock driver, and the terms."""
     clocks, uncertainty, budgets, loads = sdc
     side = "max" if check == "setup" else "min"
     budget = budgets.get((port, side))
@@ -381,13 +385,17 @@ def predict(port, kind, check, sdc, view, corner_role, references, registers):
         raise CannotRun(f"no arrival at the reference pin {budget['reference']} of {port}")
     mean = reference["views"]
 
-    # Sign-off drives the clock port and the views do not. The driver's
-    # slew moves each root branch of the tree by its own amount, so the
-    # register of the path and the reference pin may part a little.
+    # Sign-off drives the clock port and the views do not. The driver takes
+    # its own time for each edge and its slew moves each root branch of the
+    # tree by its own amount, so the register of the path may move against
+    # the reference pin. That shift counts into the register's latency,
+    # which the arcs hold: negatively in a setup constraint, positively in
+    # a hold constraint or a clock-to-output delay.
     register = registers.get((port, "max" if check == "setup" else "min"))
-    root = 0.0
-    if register:
-        root = (register["func"] - register["views"]) - (reference["func"] - reference["views"])
+    if not register or set(register) != {"pin", "func", "views"}:
+        raise CannotRun(f"no register clock pin on the {check} path of {port}")
+    root = (register["func"] - register["views"]) - (reference["func"] - reference["views"])
+    shift = -root if kind == "input" and check == "setup" else root
     margin = uncertainty.get((budget["clock"], check), 0.0)
     # The parent loads an output with its own net and the view pin's
     # capacitance, which holds the block's net up to the port. Sign-off
@@ -399,26 +407,24 @@ def predict(port, kind, check, sdc, view, corner_role, references, registers):
                         f"from {clock_pins[0]} at {port}")
 
     launch = edge_time(clock, budget["edge"])
-    slacks = []
-    for edge, value in arcs:
+
+    def slack_of(edge, value):
         if kind == "input":
             arrival = launch + mean + budget["value"]
             capture = next_edge(clock, edge, launch)
             if check == "setup":
-                slacks.append((capture - margin - arrival - value, value))
-            else:
-                slacks.append((arrival - (capture - clock["period"] + margin + value), value))
-        else:
-            start = edge_time(clock, edge)
-            capture = next_edge(clock, budget["edge"], start)
-            if check == "setup":
-                slacks.append((capture + mean - budget["value"] - margin - (start + value), value))
-            else:
-                hold = capture - clock["period"]
-                slacks.append((start + value - (hold + mean - budget["value"] + margin), value))
-    slack, arc = min(slacks)
-    return slack, {"arc": arc, "budget": budget["value"], "clock": budget["clock"], "mean": mean,
-                   "root": root, "uncertainty": margin, "load": loads.get(port, 0.0) * 1e-3}
+                return capture - margin - arrival - value
+            return arrival - (capture - clock["period"] + margin + value)
+        start = edge_time(clock, edge)
+        capture = next_edge(clock, budget["edge"], start)
+        if check == "setup":
+            return capture + mean - budget["value"] - margin - (start + value)
+        return start + value - (capture - clock["period"] + mean - budget["value"] + margin)
+
+    plain = min(slack_of(edge, value) for edge, value in arcs)
+    moved, arc = min((slack_of(edge, value + shift), value) for edge, value in arcs)
+    return plain, moved - plain, {"arc": arc, "budget": budget["value"], "clock": budget["clock"], "mean": mean,
+                                  "uncertainty": margin, "load": loads.get(port, 0.0) * 1e-3}
 
 
 # ============================================================================
@@ -426,21 +432,22 @@ def predict(port, kind, check, sdc, view, corner_role, references, registers):
 # ============================================================================
 
 def tolerance(kind, role, terms, resistance):
-    """What may part the view's prediction from sign-off's slack, by its causes.
+    """The bounds of sign-off's slack less the predicted one, and their terms.
 
-    rounding:    the timer keeps single precision and the views five decimals
-    clock root:  sign-off's driver on the clock port moves the register's
-                 root branch and the reference pin's by different amounts
-    port net:    the view lumps the block's net up to an output port into the
-                 pin capacitance, so the net's resistance times the load that
-                 the SDC puts on the port is not seen
-    library:     the flow writes the slow view with the kit's standard-cell
-                 Liberty (0.1.4) and sign-off reads the platform's (0.1.3)
+    rounding:  the timer keeps single precision and the views five decimals
+    port net:  the view lumps the block's net up to an output port into the
+               pin capacitance, so the net's resistance times the load that
+               the SDC puts on the port is not seen
+    library:   the flow writes the slow view with the kit's standard-cell
+               Liberty (0.1.4) and sign-off reads the platform's (0.1.3).
+               Its capacitance ranges load late paths more and early paths
+               less, so the view can only read setup slack lower.
     """
-    terms = {"rounding": ROUNDING, "clock root": abs(terms["root"]),
+    terms = {"rounding": ROUNDING,
              "port net": resistance * terms["load"] if kind == "output" else 0.0,
              "library": LIBRARY_SHARE[role] * (abs(terms["arc"]) + terms["mean"])}
-    return sum(terms.values()), terms
+    both = terms["rounding"] + terms["port net"]
+    return (-both, both + terms["library"]), terms
 
 
 # ============================================================================
@@ -497,44 +504,48 @@ def main():
                                         f"{listed[0]:.4f} ns, above the session's {own['slack']:.4f} ns")
                     source = "sign-off" if listed and listed[1] == own["start"] else "session"
 
-                    predicted, terms = predict(port, kind, check, sdc, view, role, references, registers)
+                    predicted, root, terms = predict(port, kind, check, sdc, view, role, references, registers)
                     clock = own["launch"] if kind == "input" else own["capture"]
                     if clock != terms["clock"]:
                         raise CannotRun(f"{port} {check} at {role}: the worst path is on clock {clock}, "
                                         f"the budget on {terms['clock']}")
                     derate = nominal["slack"] - own["slack"]
-                    expected = predicted - derate
+                    expected = predicted + root - derate
                     difference = own["slack"] - expected
                     allowed, parts = tolerance(kind, role, terms, resistances.get(port, 0.0))
-                    ok = abs(difference) <= allowed
-                    rows.append((port, role, check, terms, predicted, derate, expected, own["slack"], source,
+                    ok = allowed[0] <= difference <= allowed[1]
+                    rows.append((port, role, check, terms, predicted, root, derate, expected, own["slack"], source,
                                  difference, allowed, parts, ok))
                     if not ok:
                         failures.append(f"{port} {check} at {role}: sign-off {own['slack']:+.4f} ns, "
                                         f"predicted {expected:+.4f} ns, {difference:+.4f} ns apart "
-                                        f"(tolerance {allowed:.4f} ns)")
+                                        f"(allowed {allowed[0]:+.4f} to {allowed[1]:+.4f} ns)")
     except (CannotRun, OSError, KeyError, ValueError, IndexError) as error:
         print(f"check_view_arcs: cannot run: {error}")
         print("VIEW ARCS CHECK FAILED: cannot run")
         return 2
 
-    # Figures in ns: the view's arc, the SDC's budget, uncertainty and the
-    # view-frame mean arrival at the reference pin, the slack these give,
-    # the derate's share of sign-off's path, and the comparison
+    # Figures in ns: the view's arc, the SDC's budget and uncertainty, the
+    # mean arrival at the reference pin as the views count it, the slack
+    # these give, the shift of the register against the reference pin under
+    # sign-off's clock driver, the derate's share of sign-off's path, and
+    # the comparison
     print()
-    header = ["port", "corner", "check", "arc", "budget", "uncert", "mean", "view", "derate", "predicted",
-              "sign-off", "from", "diff", "tol", ""]
-    widths = [12, 6, 5, 8, 7, 6, 7, 8, 7, 9, 8, 8, 8, 6, 4]
+    header = ["port", "corner", "check", "arc", "budget", "uncert", "mean", "view", "root", "derate",
+              "predicted", "sign-off", "from", "diff", "allowed", ""]
+    widths = [12, 6, 5, 8, 7, 6, 7, 9, 7, 7, 9, 9, 8, 8, 15, 4]
     print("  ".join(f"{word:<{width}}" for word, width in zip(header, widths)))
-    for port, role, check, terms, predicted, derate, expected, slack, source, difference, allowed, parts, ok in rows:
+    for row in rows:
+        port, role, check, terms, predicted, root, derate, expected, slack, source, difference, allowed, parts, ok = row
         cells = [port, role, check, f"{terms['arc']:+.4f}", f"{terms['budget']:.4f}", f"{terms['uncertainty']:.3f}",
-                 f"{terms['mean']:.4f}", f"{predicted:+.4f}", f"{derate:.4f}", f"{expected:+.4f}", f"{slack:+.4f}",
-                 source, f"{difference:+.4f}", f"{allowed:.4f}", "ok" if ok else "FAIL"]
+                 f"{terms['mean']:.4f}", f"{predicted:+.4f}", f"{root:+.4f}", f"{derate:.4f}", f"{expected:+.4f}",
+                 f"{slack:+.4f}", source, f"{difference:+.4f}", f"{allowed[0]:+.4f}..{allowed[1]:+.4f}",
+                 "ok" if ok else "FAIL"]
         print("  ".join(f"{cell:<{width}}" for cell, width in zip(cells, widths)))
     print()
-    print("tolerance terms (ns): " + "; ".join(
-        f"{row[0]} {row[2]} {row[1]}: " + ", ".join(f"{name} {value:.4f}" for name, value in row[11].items())
-        for row in rows))
+    print("allowed difference (ns), by term:")
+    for row in rows:
+        print(f"  {row[0]} {row[2]} {row[1]}: " + ", ".join(f"{name} {value:.4f}" for name, value in row[12].items()))
     for failure in failures:
         print(f"FAIL  {failure}")
     if failures:

@@ -2,9 +2,7 @@
 # view_arcs.tcl : port slack of one sign-off mode and corner
 # ============================================================================
 
-# Called by check_view_arcs.py with ARCS_SESSION (sign-off's script of the
-# mode and corner), ARCS_PORTS and ARCS_OUT, the tab-separated table that
-# this writes.
+# check_view_arcs.py runs this once for each sign-off mode and corner.
 
 set out [open $::env(ARCS_OUT) w]
 
@@ -21,16 +19,17 @@ proc ns {seconds} {
 # ----------------------------------------------------------------------------
 
 # The libraries, layout, extraction, SDC files and variables of the sign-off
-# session, from the head of its script
+# session, and the file that defines at_mean_arrival, from the head of its
+# script
 namespace eval ::run {}
 set file [open $::env(ARCS_SESSION) r]
 foreach line [split [read $file] \n] {
-  if {[regexp {^set ::so::(libs|odb|spef|sdc|vars|root) } $line]} {
+  if {[regexp {^set ::so::(libs|odb|spef|sdc|vars|root|helper) } $line]} {
     eval [string map {::so:: ::run::} $line]
   }
 }
 close $file
-foreach name {libs odb spef sdc vars root} {
+foreach name {libs odb spef sdc vars root helper} {
   if {![info exists ::run::$name]} {
     error "no $name in $::env(ARCS_SESSION)"
   }
@@ -84,7 +83,7 @@ proc read_constraints {} {
 # Sign-off's mode
 # ----------------------------------------------------------------------------
 
-source /opt/signoff/sdc.tcl
+source $::run::helper
 set ::clock_tree_built 1
 dict for {name value} $::run::vars {
   set ::$name $value
@@ -212,8 +211,8 @@ foreach key [array names ::clock_arrival::chosen] {
 # The views count from their clock pins with the clock ports undriven, as
 # the SDC has them in its mode views, so the reference and register clock
 # pins are read again with the SDC in that mode. clear_sta drops the port
-# delays with their reference pins, and the record that sdc.tcl keeps of
-# them goes too.
+# delays with their reference pins, and the record of them that
+# at_mean_arrival keeps goes too.
 sta::clear_sta
 set ::clock_arrival::referenced {}
 unset -nocomplain ::SIGNOFF_MODE ::env(SIGNOFF_MODE)
