@@ -83,11 +83,15 @@ proc antenna_larger_master {master} {
 # Repair
 # ----------------------------------------------------------------------------
 
-# Routes again every net of the given instances, the rest held in place
-proc antenna_reroute {insts route_args} {
+# Routes again every net of the given instances, the rest held in place.
+# A caller that creates nets starts the incremental global route itself
+# first, since the router takes up only nets created after its start.
+proc antenna_reroute {insts route_args {started 0}} {
   set block [ord::get_db_block]
-  source $::env(FASTROUTE_TCL)
-  global_route -start_incremental
+  if {!$started} {
+    source $::env(FASTROUTE_TCL)
+    global_route -start_incremental
+  }
   set locked {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $insts} {
@@ -183,6 +187,8 @@ proc antenna_margin_repair {route_args} {
   # buffer's input, whose gate area is about three times a flop's.
   set over [antenna_near_gates $report 1.0]
   if {[dict size $over] > 0} {
+    source $::env(FASTROUTE_TCL)
+    global_route -start_incremental
     set buffer  [[ord::get_db] findMaster sg13g2_buf_8]
     set changed {}
     set index   0
@@ -209,7 +215,7 @@ proc antenna_margin_repair {route_args} {
       utl::info FLW 999 "Antenna gate $name/$pin moved behind [$cell getName]."
     }
     global_connect
-    antenna_reroute $changed $route_args
+    antenna_reroute $changed $route_args 1
     check_antennas -verbose -report_file $report
     set near [antenna_near_gates $report $fraction]
   }

@@ -158,7 +158,8 @@ utl::info FLW 974 [format "Clock arrival at %d registers of clk: %.2f to %.2f ns
 # ahead of the median leaf, through a buffer of its own beside the pin that
 # keeps the long wire off the pin's slew. An SRAM's read data needs the time,
 # and its address and write data have ns to spare. A partition's own tree
-# takes 1.3 to 1.6 ns, so its clock pin comes about half of that early.
+# takes about 2 ns at the slow corner, and its clock pin comes less than
+# half of that early, so the partitions' registers lag the top's.
 set buffer [[ord::get_db] findMaster sg13g2_buf_16]
 proc hang_clock_pins {block buffer pins lead leaf_median prefix} {
   set local_nets [dict create]
