@@ -257,3 +257,32 @@ In the first two rows and in the netlist row the bench itself ends with
 BENCH PASS, so the failure comes from the scripts' own count of reported
 faults. In the third the bench also fails on the three reads of partition
 2 (0005 instead of 040d). The untouched RTL passes both tests.
+
+9 Checks of release 1.0.1
+=========================
+
+The checks added for release 1.0.1 were each run once on a broken input,
+on the databases of the work area of run record top_views_1, as given in
+the following table.
+
+=========================  ==============================================  ==============================================================
+Check                      Broken input                                    Result
+=========================  ==============================================  ==============================================================
+flow/top/check_views.py    the stock abstract and Liberty of the top       29 failures (no USE CLOCK, 46 and 45 supply shapes for 6
+                                                                           landings each, pins under obstructions, shapes in the
+                                                                           keep-out, no pg_pins), exit 1
+flow/top/check_views.py    the Liberty views removed                       ``FAIL  bfn_top_slow.lib exists`` for each corner, exit 1
+flow/top/pin_access.tcl    the stock abstract with its obstructions 1 um   ``Pins without access: 297 of 297`` (DRT-0073), error
+                           past the west and east edges
+check_view_arcs.py         the stock views of both levels                  fails at every corner (partition 8 of 8 port checks, top 20
+                                                                           of 20), exit 1
+check_view_arcs.py         a partition view written from the unscaled      fails on ``up_data[0]`` at fast hold and slow setup, exit 1
+                           extraction
+clock_arrival.py           no SPEF beside the top's database               ``FAIL clock arrival: 3 problems``, exit 1
+clock_arrival.py           a partition instance named ``u_pfb4``           ``FAIL clock arrival: 6 problems``, exit 1
+fill-margin target         the top's final database missing                the top's session stops, make exits 2
+=========================  ==============================================  ==============================================================
+
+The stock abstract passed pin access in the scratch design, since its
+obstructions end at the die edge where the pins lie, so the pin access
+run was seen to fail only on the widened copy.

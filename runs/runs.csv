@@ -90,3 +90,5 @@ make_signoff_4,both,signoff,0.166,,0.048,,0,,clean checkout of e1e7aa3: SIGNOFF 
 release_pfb_2,bfn_pfb,signoff,0.166,,0.048,,0,,signoff --release on the make_signoff_4 partition: SIGNOFF PASS with release true
 release_top_1,bfn_top,signoff,0.195,,0.056,,0,,signoff --release on the make_signoff_4 top: SIGNOFF PASS with release true
 top_rebuild_1,bfn_top,signoff,0.195,,0.056,,0,,top rebuilt from a clean clone of 95ff33f with make_signoff_4 partition: identical DEF and record passes
+top_views_1,bfn_top,signoff,0.219,,0.096,,,,top closed on the partition's corner-scaled views: sign-off passes all but antenna (one scan input at 200.49 after its diode)
+ci_7978c16,both,ci,,,,,,,clean-clone make ci with an empty HOME: passed in 16 minutes beside other runs
