@@ -16,9 +16,8 @@ own, and it runs at 138.24 MHz from one 1.2 V supply (1.08 V at the slow
 corner). Its signal pins lie on the west and east edges, and its supply
 enters at twelve landings on TopMetal2. The process monitor's keep-out
 takes the north-east ninth of the outline. The figures of this note come
-from the whole run make_signoff_4 (commit e1e7aa3), in which both levels
-gave SIGNOFF PASS, and the grid figures from its grid report
-(grid_peak125_2), unless a row names another run.
+from the whole run make_signoff_5 (release 1.0.1) and its grid report, unless a
+row names another run.
 
 2 Pins
 ======
@@ -28,7 +27,8 @@ gave SIGNOFF PASS, and the grid figures from its grid report
 
 The pins of the abstract (bfn_top.lef, written by ``make views-top``) are
 given in the following table by edge and layer. Both edges hold pins only
-in the spans given, and the north and south edges hold none.
+in the spans given, and the north and south edges hold none. ``clk``,
+``fclk`` and ``tck`` are USE CLOCK.
 
 ==============================================================  ======  ==========  ======  ==================
 Pins                                                            Edge    Layer       Count   Span, y (um)
@@ -37,15 +37,24 @@ Pins                                                            Edge    Layer   
 ``col_data`` (odd pairs), ``col_ctrl``, ``rst_n``               west    Metal5      105     1,235.1 to 1,497.4
 ``beam_*``, ``fclk``, ``frst_n``, TAP, ``test_mode``,           east    Metal3      87      60.0 to 1,507.5
 ``scan_en``, ``scan_in``, ``scan_out``
-``VDD``, ``VSS``                                                grid    TopMetal2   46, 45  whole die but the keep-out
+``VDD``, ``VSS``                                                taps    TopMetal2   6, 6    landings of section 6
 ==============================================================  ======  ==========  ======  ==================
 
 The column pins form 105 pairs, one pin on Metal3 and one on Metal5 at the
 same height, six tracks (2.52 um) apart, lane by lane from south to north
 with ``clk`` and ``rst_n`` in the middle. The east pins were placed by the
-pin placer below the keep-out. The supply pins of the abstract are the 24
-um TopMetal2 straps and the 20 um rings of the south and north margins,
-and the supply must enter at the landings of section 6 only.
+pin placer below the keep-out. The supply pins of the abstract are
+exactly the twelve landings of section 6, with their drawn size, because
+the drop and the grid current were solved for these taps only. The rest
+of the TopMetal2 grid is obstruction.
+
+Every layer from Metal1 to TopMetal2 is obstructed over the outline,
+except for the keep-out, the landings and a hole around each signal pin
+that is one track pitch (0.42 um) wider than the pin. A router reaches
+each signal pin in the plane of its layer from outside the edge. In a
+scratch design with the abstract placed in a larger die, the detailed
+router's pin access found an access point on all 297 signal pins
+(flow/top/pin_access.tcl, run in ``make views-top``).
 
 2.2 Partition
 -------------
@@ -61,25 +70,60 @@ top joins from TopMetal2 at every crossing.
 3.1 Clocks
 ----------
 
-The clocks and their sources are given in the following table. The mean
-arrival is the clock latency from the pin to the block's registers, as
-the top's sign-off in make_signoff_4 measured it at the slow, typical and
-fast corners.
+The clocks and their sources are given in the following table.
 
-=========  ==========  ============  ========  ===============  ===========================
-Clock      Pin         Frequency     Source    Shift mode       Mean arrival (ns)
-=========  ==========  ============  ========  ===============  ===========================
-``clk``    west, M3    138.24 MHz    core      50 ns            3.89, 2.48, 1.71
-``fclk``   east, M3    122.88 MHz    framer    50 ns            0.66, 0.41, 0.27
-``tck``    east, M3    10 MHz        tester    100 ns           0.94, 0.59, 0.38
-=========  ==========  ============  ========  ===============  ===========================
+=========  ==========  ============  ========  ===============
+Clock      Pin         Frequency     Source    Shift mode
+=========  ==========  ============  ========  ===============
+``clk``    west, M3    138.24 MHz    core      50 ns
+``fclk``   east, M3    122.88 MHz    framer    50 ns
+``tck``    east, M3    10 MHz        tester    100 ns
+=========  ==========  ============  ========  ===============
 
 The three clocks are asynchronous to each other. Every crossing goes
 through a synchronizer or is qualified by one (specification, section 6.3),
 and the SDC bounds each crossing to 7.0 ns with no hold check. ``fclk``
-must keep running while ``frst_n`` is released. Each partition's clock
-pin adds a mean of 1.96 ns of its own tree at the slow corner (the
-partition's sign-off in make_signoff_4), which the top's tree allows for.
+must keep running while ``frst_n`` is released.
+
+The clock arrival at the registers is given in the following table, in ns
+from the block's clock pin, as ``make clock-arrival`` measured it on the
+sign-off extractions of the run make_signoff_5 (scripts/clock_arrival.py, with
+sign-off's own definition of a register's arrival, midway between its
+early and late latency). The partitions' registers are counted from the
+top's clock pin, through the partition's clock pin and its own tree.
+
+=====================================  ========  =====================  =====================  =====================
+Registers                              Count     Slow (min/mean/max)    Typical                Fast
+=====================================  ========  =====================  =====================  =====================
+Top, ``clk``                           3,186     3.68/3.84/4.29         2.34/2.44/2.74         1.61/1.69/1.89
+Top, ``fclk``                          108       0.62/0.66/0.67         0.38/0.41/0.42         0.25/0.26/0.27
+Top, ``tck``                           89        0.86/0.93/0.96         0.53/0.58/0.60         0.35/0.38/0.39
+Top SRAMs, ``clk``                     5         3.11/3.17/3.21         1.98/2.03/2.07         1.37/1.42/1.44
+Partition from its own pin             8,289     1.72/1.96/2.10         1.11/1.25/1.32         0.75/0.85/0.91
+``u_pfb0`` clock pin                   1         3.23                   2.05                   1.42
+``u_pfb1`` clock pin                   1         3.24                   2.05                   1.42
+``u_pfb2`` clock pin                   1         3.37                   2.14                   1.48
+``u_pfb3`` clock pin                   1         3.38                   2.15                   1.48
+``u_pfb0`` registers                   8,289     4.95/5.19/5.33         3.16/3.30/3.37         2.17/2.26/2.33
+``u_pfb1`` registers                   8,289     4.96/5.19/5.33         3.16/3.30/3.38         2.17/2.26/2.33
+``u_pfb2`` registers                   8,289     5.08/5.32/5.46         3.25/3.39/3.46         2.23/2.33/2.39
+``u_pfb3`` registers                   8,289     5.10/5.33/5.47         3.25/3.39/3.47         2.23/2.33/2.39
+=====================================  ========  =====================  =====================  =====================
+
+The partitions' registers are clocked later than the top's by design. The
+top's tree hangs each partition's clock pin on a tree buffer about 0.85
+ns (the flow's estimate after the tree) ahead of its median register,
+which is less than the partition's own insertion delay. The partitions'
+registers then lag the top's mean by 1.35 to 1.50 ns at the slow corner
+(0.86 to 0.95 typical, 0.58 to 0.64 fast). The lag adds to the paths into the
+partitions (the column lanes from the spine and the down bus from the
+hub, the longest wires of the block) and is taken from the paths out of
+them (the up bus and the BIST status to the hub, and the partitions'
+scan outputs into the top's chains). The lead is 0.85 ns because at 0.7
+ns ``u_pfb2`` came only 0.61 ns ahead and its scan output missed its port
+budget by 0.19 ns (run record top_cts, section 6). Both
+directions pass in sign-off, and a chip that feeds these clocks must not
+assume that the partitions' registers are balanced with the top's.
 
 3.2 Port budgets
 ----------------
@@ -137,9 +181,8 @@ reserved for the chip's process monitor. The block has no shape in it on
 any layer through TopMetal2, and no supply tap lies in or beside it. The
 chip must not route its own supply or signals over the rest of the block,
 and in the keep-out it may place only the monitor and its connections.
-Note that the abstract's obstructions cover the whole outline, keep-out
-included, so the monitor cannot be placed against the abstract as it
-stands (section 9).
+The abstract has no pin and no obstruction in the keep-out on any layer,
+and the views check of ``make views-top`` fails on any shape there.
 
 5 Test
 ======
@@ -173,6 +216,21 @@ shift          1               1               ``clk``, ``fclk`` at 50 ns
 Both controls are static within a mode. Clock gates take their test enable
 from ``scan_en``.
 
+Scan capture (``test_mode`` 1, ``scan_en`` 0, clocks at 50 ns) is not
+timed as a mode of its own. It is covered by the func mode for the
+following reasons. With ``scan_en`` at 0 every scan flop takes its
+functional input and every clock gate follows its enable, as in func.
+``test_mode`` changes nothing in the clock trees and only bypasses the
+reset synchronizers (``cell_rst_sync`` and the BIST engines' reset), whose
+reset pins are held inactive in test. Every capture path is therefore a
+func path on the same clock tree, setup has 50 ns instead of 7.233 or
+8.138 ns, and hold does not depend on the period. The exception is a path
+between two clocks: the SDC has no hold check between ``clk``, ``fclk``
+and ``tck`` in any mode, because they are asynchronous in func. The test
+program must therefore pulse one clock domain per capture cycle, or mask
+the first flop of each synchronizer. Capture was not simulated on the
+final netlist (``make scan-sim`` shifts the chains only).
+
 5.2 TAP
 -------
 
@@ -202,30 +260,38 @@ are described in the interface specification, section 6.
 
 Each rail enters at six package-fed taps on TopMetal2, a VDD and a VSS
 landing side by side (specification, section 8.2), and the grid is sized
-for these taps only. The peak workload draws 293.32 mW at the slow corner
-(make_signoff_4), which is 271.6 mA a rail at 1.08 V and 339.5 mA at 1.25
-times peak. Its share by tap is given in the following table (grid_peak125_2).
+for these taps only. The peak workload draws 293.79 mW at the slow corner
+(make_signoff_5), which is 272.0 mA a rail at 1.08 V and 340.0 mA at 1.25
+times peak. Each landing is given in the following table at its point in
+the locked limits, with the size of the supply pin that the abstract
+offers there and the current that the package must deliver to it at
+least, at peak and at 1.25 times peak (grid report of make_signoff_5).
 
-=====  ====================  ====================  ==================  =========  ===========
-Tap    VDD landing (um)      VSS landing (um)      TopMetal2, TopVia2  Peak (mA)  x 1.25 (mA)
-=====  ====================  ====================  ==================  =========  ===========
-S1     1,367.52, 20.48       1,367.52, 45.48       20 um, 160 cuts     11.5       14.4
-S2     2,735.04, 20.48       2,735.04, 45.48       20 um, 120 cuts     8.0        10.0
-S3     4,102.56, 20.48       4,102.56, 45.48       20 um, 60 cuts      86.8       108.5
-N1     1,367.52, 2,712.46    1,367.52, 2,687.46    20 um, 160 cuts     18.6       23.3
-W1     22.00, 915.48         45.00, 885.48         24 um, 120 cuts     67.6       84.5
-W2     22.00, 1,815.48       45.00, 1,845.48       24 um, 120 cuts     83.7       104.6
-=====  ====================  ====================  ==================  =========  ===========
+=====  ====  ====================  ============  =========  ===========
+Tap    Rail  Point (um)            Landing (um)  Peak (mA)  x 1.25 (mA)
+=====  ====  ====================  ============  =========  ===========
+S1     VDD   1,367.520, 20.480     20 x 20       11.5       14.4
+S1     VSS   1,367.520, 45.480     20 x 20       10.7       13.3
+S2     VDD   2,735.040, 20.480     20 x 20       8.0        10.0
+S2     VSS   2,735.040, 45.480     20 x 20       7.5        9.3
+S3     VDD   4,102.560, 20.480     20 x 20       87.0       108.8
+S3     VSS   4,102.560, 45.480     20 x 20       85.5       106.8
+N1     VDD   1,367.520, 2,712.460  20 x 20       18.6       23.3
+N1     VSS   1,367.520, 2,687.460  20 x 20       17.0       21.3
+W1     VDD   20.000, 915.480       22 x 24       65.8       82.2
+W1     VSS   45.000, 885.480       24 x 24       67.7       84.6
+W2     VDD   20.000, 1,815.480     22 x 24       81.1       101.4
+W2     VSS   45.000, 1,845.480     24 x 24       83.7       104.7
+=====  ====  ====================  ============  =========  ===========
 
-The landing is the centre of the square that sign-off feeds, and the
-current is the larger of the two rails. The TopVia2 count is that of
-the arrays under the landing or, for S1, S2 and N1, of the nearest array
-on each side along the ring. At 1.25 times peak the static drop of VDD, the
-worse rail, is 0.866% of the supply at the top and 0.049% in the
-partition, 0.915% together against the 2% of the specification, and the
-worst grid shape carries 18.4% of its DC limit against the bar of 70%
-(grid_peak125_2). The chip's
-own drop from the package to the landings is not part of these figures.
+The landings of S1 to S3 and N1 lie on the 20 um TopMetal2 rings of the
+south and north margins, those of W1 and W2 on the 24 um TopMetal2 straps,
+whose VDD ends cut the west VDD landings to 22 um (x 10.0 to 32.0 um).
+At 1.25 times peak the static drop of VDD, the worse rail, is 0.866% of
+the supply at the top and 0.049% in the partition, 0.915% together
+against the 2% of the specification, and the worst grid shape carries
+18.4% of its DC limit against the bar of 70%. The chip's own drop
+from the package to the landings is not part of these figures.
 
 7 Views
 =======
@@ -240,9 +306,10 @@ views are listed in the following table.
 File                              Made by
 ================================  ===============================================================
 ``bfn_top.gds``, ``bfn_pfb.gds``  the flow's final stage (the top's after its ECO stage)
-``bfn_top.lef``                   ``make views-top``, OpenROAD's abstract of the final database
-``bfn_pfb.lef``                   ``make views-pfb``, abstract of the final database
+``bfn_top.lef``                   flow/top/abstract.tcl in ``make views-top``
+``bfn_pfb.lef``                   flow/pfb/views.tcl in ``make views-pfb``
 ``*_slow/typ/fast.lib``           write_timing_model on the final database, one corner a session
+                                  (flow/top/views.tcl, flow/pfb/views.tcl)
 ``bfn_top.v``, ``bfn_pfb.v``      final netlists of the flow
 ``*_slow.spef``, ``*_fast.spef``  sign-off's extraction of each level
 ``*_func/mbist/shift.sdc``        write_sdc after each level's SDC was read for the mode
@@ -255,11 +322,72 @@ and the clocks propagated, so it holds the mode's case analysis and plain
 values and can be read without the project's environment. The func and
 mbist files are identical. The reference register of the port budgets is
 picked at the slow corner, and sign-off picks its own at each corner
-(for the partition, another register at the fast corner). The top's Liberty views were written
-from the flow's constraints, whose driving cell on the clock inputs adds
-its delay to every arc.
+(for the partition, another register at the fast corner).
 
-8 Model basis
+Each Liberty view is written from the final database and the flow's
+extraction with its capacitance scaled as sign-off reads it at that
+corner (1.12 at slow, 0.88 at fast, 1.0 at typical). The constraints are
+the ``views`` mode of the level's SDC: the clock ports are undriven, and
+the views hold no derate and no clock uncertainty, because the timer that
+reads them adds its own. Supplies are pg_pins. The views stand for the
+modes given in the following table.
+
+=========  ===================  =====================================================
+View       Mode                 Why it serves
+=========  ===================  =====================================================
+bfn_pfb    func, mbist, shift   ``test_mode`` and ``scan_en`` are left free, so the
+                                view holds the functional and the scan arcs. The
+                                top times all three modes with it, and an arc does
+                                not depend on the clock period.
+bfn_top    func                 ``test_mode`` and ``scan_en`` are 0. mbist uses the
+                                func clocks and port budgets, and its only extra
+                                ports are the TAP's, which func also holds. Shift
+                                and capture are run by the tester at 50 ns against
+                                the budgets of section 3.2 and need no view.
+=========  ===================  =====================================================
+
+``make view-arcs`` holds both levels' views to their own sign-off run. For
+a column input, a beam output and, at the top, the TAP ports, it predicts
+the port slack from the view's arc, the SDC's budget and uncertainty and
+the derate's share of sign-off's path, and compares it with sign-off's
+slack at each corner. The tolerance is 1 ps of rounding, the port net's
+resistance times the load on an output, and at the slow corner up to 4%
+of the arc on the pessimistic side, because the flow's slow views use the
+kit's Liberty 0.1.4 and sign-off reads the platform's 0.1.3. The stock
+views failed it at every corner by the delay of the clock port's driver
+(0.21 ns on the partition at the typical corner, run record top_views_1).
+
+8 Metal fill
+============
+
+The block is delivered without metal fill, and the kit's density rules
+were run at neither level. Fill is the chip's: it must be drawn over the
+whole block, keep-out included, with the kit's filler scripts and judged
+by the kit's density deck (global Metal1 to Metal5 density 35% to 60%,
+TopMetal1 and TopMetal2 25% to 70%, and the Activ and GatPoly fill
+rules). The fill must keep at least the kit's minimum distance of 0.42 um
+from the block's metal, and more beside signal wires where the chip can
+afford it.
+
+The block's timing keeps little for the coupling of the fill. The worst
+slack with every net's capacitance raised on top of the corner's own
+scale is given in the following table (``make fill-margin`` in make_signoff_5, on
+the flow's extraction in sign-off's func mode, so the figures at 0% are
+the final report's, not sign-off's).
+
+==========  ============  ============  ============  ============  ==========
+Level       Setup, +0%    Setup, +3%    Setup, +5%    Setup, +10%   Hold, +10%
+==========  ============  ============  ============  ============  ==========
+``bfn_pfb``  +0.084 ns     +0.012 ns     -0.048 ns     -0.196 ns     +0.052 ns
+``bfn_top``  +0.105 ns     +0.008 ns     -0.056 ns     -0.213 ns     +0.106 ns
+==========  ============  ============  ============  ============  ==========
+
+Setup is met with about 3% more capacitance on every net, and hold only
+gains from it. The chip must therefore extract the block with its fill and
+time it again, or keep the fill far enough from the block's signal wires
+that their capacitance rises by less than that.
+
+9 Model basis
 =============
 
 Some figures rest on models that do not cover every corner or every
@@ -281,20 +409,21 @@ Top-level drop                              each partition as its abstract with 
                                             run's 59.61 mW at its TopMetal1 pins
 ==========================================  ==================================================
 
-9 Open items
-============
+10 Open items
+=============
 
-The items that integration must still check are given in the following
-table. The first is the open item of the sign-off record.
+The sign-off record has no open item. The items that integration must
+still check are given in the following table.
 
 ====================  ==================================================================
 Item                  What remains
 ====================  ==================================================================
-Partition size        35,470 logic cells against a ceiling of 34,000
+Metal fill            the block is unfilled, and its setup margin covers about 3% more
+                      capacitance (section 8)
+Scan capture          no hold check between ``clk``, ``fclk`` and ``tck``, so one domain
+                      is pulsed per capture cycle (section 5.1)
 Antenna data          neither abstract carries antenna figures, so the chip's antenna
                       check must read the GDS at the block's pins
-Keep-out              the abstract's obstructions cover the keep-out, which must be cut
-                      out before the monitor is placed
 Chip supply           the drop from the package to the landings, and the package
                       itself, are outside the block's 2%
 ====================  ==================================================================

@@ -429,9 +429,10 @@ enable on ``scan_en``.
 ---------------
 
 Inside the partition, the tree is built by the flow's tree builder with
-clusters of at most 8 sinks, the fanout limit of the cell library. The
-partition's views carry its insertion delay (1.30 to 1.62 ns at the slow
-corner), which the top's tree allows for.
+clusters of at most 8 sinks, the fanout limit of the cell library. Its
+insertion delay from the partition's clock pin is 1.72 to 2.10 ns
+(mean 1.96 ns) at the slow corner (``make clock-arrival`` in
+make_signoff_5), and the partition's views carry it in their arcs.
 
 At the top, ``clk`` enters on the west edge at the spine and is split into
 two taps, one for the spine and one for the hub, each placed at the middle
@@ -439,8 +440,18 @@ of its sinks. A trunk of ``sg13g2_buf_16`` every 250 um along the spine's
 centre line feeds both taps. The tree builder grows a tree under each tap
 over its own region, under every clock gate, and for ``fclk`` and ``tck``.
 The earlier tap is then delayed by buffer stages until the mean clock
-arrival of the two regions agrees. The partitions' clock pins are sinks of
-the spine tap.
+arrival of the two regions agrees.
+
+The partitions' clock pins are no sinks of the tree. Like the SRAMs' clock
+pins, they are taken off before the tree is built and hung afterwards on
+the tree buffer nearest each partition whose output is 0.85 ns ahead of
+the median register, through an ``sg13g2_buf_16`` beside the pin. This is
+less than the partition's own insertion delay, so the partitions'
+registers lag the top's mean by 1.35 to 1.50 ns at the slow corner. The lag is
+intended. It adds to the paths into the partitions (column lanes and down
+bus) and is taken from the paths out of them (up bus, BIST status and scan
+outputs), and the lead of 0.85 ns is the least at which the partitions'
+scan outputs meet their port budget (run record top_cts, section 6).
 
 The SRAMs' clock pins are left out of the tree and are driven by a buffer
 beside each SRAM, fed from the tree buffer nearest it that is 0.9 ns ahead
