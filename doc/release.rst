@@ -88,8 +88,9 @@ Records                runs/ (run table, run records, sign-off record, pictures)
 and fast corners, the final netlist, SPEF at both sign-off corners, one
 SDC per mode, the grid reports at 1.25 times peak and the logs of the BIST
 and TAP runs of the final netlists, with a manifest of sizes, checksums,
-producing runs and the commit. On make_signoff_5 it was started after the grid report; its
-result is given in the run record.
+producing runs and the commit. On make_signoff_5 it gave PASS with 27 files, both sign-off
+verdicts PASS and commit 6e8bb44eec75 in its manifest (the commit at the
+start of the run).
 
 4 Open items
 ============

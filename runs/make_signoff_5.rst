@@ -63,9 +63,11 @@ netlist-sim           pass    16 min; PASS  2 bench runs on the netlist (bist, t
 em-top                pass    1 min; check_grid_em_signoff: PASS, worst 48.6% of the bar (VDD source at (4102.56, 20.
 ====================  ======  ====================================================================================================
 
-Flat timing, the strict antenna check of the top, view-arcs and
-clock-arrival were still running in the run when this record was
-written. view-arcs, clock-arrival and grid-report were also run by hand on
+flat-timing (16:32) and antenna-top (16:20) also passed: flat timing
+of the whole hierarchy gave top +0.219 / +0.050 ns under Liberty 0.1.3
+and +0.105 / +0.021 ns under 0.1.4, partition 0.1.4 +0.084 / +0.004 ns
+(setup / hold). view-arcs and clock-arrival were still running in the
+run when this record was written. view-arcs, clock-arrival and grid-report were also run by hand on
 the run's databases and sign-off outputs, into a folder of their own, as
 soon as the top's sign-off had ended, and their figures are those below.
 
@@ -98,7 +100,10 @@ grid-report`` passed with 0.915% (VDD) at 1.25 times peak for both levels
 together, and the worst grid shape at 18.4% of its DC limit. ``make
 fill-margin`` gave the top +0.105, +0.008, -0.056 and -0.213 ns of setup
 at 0, 3, 5 and 10% more capacitance, on the flow's extraction. The
-antenna buffer of the third round was placed once, in front of
+``make handoff``, run by hand after the grid report, gave ``handoff: PASS,
+27 files in build/handoff (MANIFEST.tsv), commit 6e8bb44eec75``, the new
+views of the top among them (the manifest takes the commit from the
+start of the run). The antenna buffer of the third round was placed once, in front of
 ``u_cto.u_ctout.b_rdata[25]``, and its net was routed.
 
 4 Not run or not checked
@@ -106,6 +111,5 @@ antenna buffer of the third round was placed once, in front of
 
 - neither level was checked against recorded figures for the top, since
   the top recorded; a run with SIGNOFF_RECORD unset is still to be made;
-- ``make handoff`` was not run on this run before the session ended;
-- the steps named in section 2 as still running had not ended when this
-  record was written.
+- the run's own view-arcs and clock-arrival steps had not ended when this
+  record was written, and the session's end stops them.

@@ -36,7 +36,7 @@ the kit's SRAM Liberty views.
 | Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks, lock among them (record written by the run) | `make_signoff_5` |
 | Setup, slow corner, 7.233 ns, every mode | slack >= 0 | partition +0.166 ns, top +0.219 ns | `make_signoff_5` |
 | Hold, every corner | slack >= 0 | partition +0.048 ns, top +0.096 ns | `make_signoff_5` |
-| Flat timing, Liberty 0.1.3 and 0.1.4 | slack >= 0 | @FLAT@ | @FLATRUN@ |
+| Flat timing, Liberty 0.1.3 and 0.1.4 | slack >= 0 | top 0.1.3 +0.219 / +0.050 ns, 0.1.4 +0.105 / +0.021 ns; partition 0.1.4 +0.084 / +0.004 ns (setup / hold) | `make flat-timing` in `make_signoff_5` |
 | Clock pin slew, typical | at most 150 ps | partition 73.3 ps, top 59.0 ps | `make_signoff_5` |
 | Views against sign-off port slack | within the stated tolerance | partition 8 port checks, top 20 (column input, beam output, TAP) within tolerance at every corner | `make view-arcs` on `make_signoff_5` |
 | Partition outline | 1,753.44 x 1,168.02 um (frozen) | 1,753.44 x 1,168.02 um | `make_signoff_5` |
@@ -49,7 +49,7 @@ the kit's SRAM Liberty views.
 | TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | passes | `make tm2-top` in `make_signoff_5` |
 | Peak power (workload) | | 293.79 mW, of which 59.61 mW per partition | `make_signoff_5` |
 | DRC, LVS, antennas | clean | clean at both levels | `make_signoff_5` |
-| Antenna ratio, only a real diode protects | the kit's ratio of 200 | @STRICT@ | `make antenna-pfb`, `make antenna-top` in `make_signoff_5` |
+| Antenna ratio, only a real diode protects | the kit's ratio of 200 | no gate over 200 at either level | `make antenna-pfb`, `make antenna-top` in `make_signoff_5` |
 | Scan shift, 11 chains | every chain shifts | 36,450 scan flops, 4,273-cycle shift matches | `make scan-sim` in `make_signoff_5` |
 | Memory BIST on 15 SRAMs, TAP | passes on the final netlist | bist and tap pass; a stuck read bit in each SRAM is reported | `make netlist-sim`, `make sram-faults` in `make_signoff_5` |
 | No control output unknown after reset | four-state simulation | 0 unknown values in 130,194 samples | `make four-state` in `make_signoff_5` |
