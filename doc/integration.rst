@@ -16,7 +16,7 @@ own, and it runs at 138.24 MHz from one 1.2 V supply (1.08 V at the slow
 corner). Its signal pins lie on the west and east edges, and its supply
 enters at twelve landings on TopMetal2. The process monitor's keep-out
 takes the north-east ninth of the outline. The figures of this note come
-from the whole run make_signoff_5 (release 1.0.1) and its grid report, unless a
+from the whole run make_signoff_6 (release 1.0.1) and its grid report, unless a
 row names another run.
 
 2 Pins
@@ -87,7 +87,7 @@ must keep running while ``frst_n`` is released.
 
 The clock arrival at the registers is given in the following table, in ns
 from the block's clock pin, as ``make clock-arrival`` measured it on the
-sign-off extractions of the run make_signoff_5 (scripts/clock_arrival.py, with
+sign-off extractions of the run make_signoff_6 (scripts/clock_arrival.py, with
 sign-off's own definition of a register's arrival, midway between its
 early and late latency). The partitions' registers are counted from the
 top's clock pin, through the partition's clock pin and its own tree.
@@ -261,11 +261,11 @@ are described in the interface specification, section 6.
 Each rail enters at six package-fed taps on TopMetal2, a VDD and a VSS
 landing side by side (specification, section 8.2), and the grid is sized
 for these taps only. The peak workload draws 293.79 mW at the slow corner
-(make_signoff_5), which is 272.0 mA a rail at 1.08 V and 340.0 mA at 1.25
+(make_signoff_6), which is 272.0 mA a rail at 1.08 V and 340.0 mA at 1.25
 times peak. Each landing is given in the following table at its point in
 the locked limits, with the size of the supply pin that the abstract
 offers there and the current that the package must deliver to it at
-least, at peak and at 1.25 times peak (grid report of make_signoff_5).
+least, at peak and at 1.25 times peak (grid report of make_signoff_6).
 
 =====  ====  ====================  ============  =========  ===========
 Tap    Rail  Point (um)            Landing (um)  Peak (mA)  x 1.25 (mA)
@@ -371,7 +371,7 @@ afford it.
 
 The block's timing keeps little for the coupling of the fill. The worst
 slack with every net's capacitance raised on top of the corner's own
-scale is given in the following table (``make fill-margin`` in make_signoff_5, on
+scale is given in the following table (``make fill-margin`` in make_signoff_6, on
 the flow's extraction in sign-off's func mode, so the figures at 0% are
 the final report's, not sign-off's).
 

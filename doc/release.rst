@@ -12,16 +12,23 @@ jijiga-bfn release 1.0.1
 Release 1.0.1 is the commit that adds this note. It gives chip
 integration views that it can use and integration figures with a run
 behind them. The RTL is unchanged since release 1.0. Its figures come
-from the whole run make_signoff_5, made from a clean clone of commit
-6e8bb44 (moved on to f69e277 before the top's ECO stage, run record
-make_signoff_5, section 1) with build/ empty, an empty HOME and 8 threads, in one invocation
-of ``make signoff``, started at 13:29 on 2026-12-26 in a clone that sits
-where the locked limits are found, so that sign-off checked lock at both
-levels. Both levels gave SIGNOFF PASS with 30 checks each, lock at both levels
-and the partition's record (15 of 15) among them. The top recorded its
-figures in that run: setup +0.219 ns, hold +0.096 ns, 293.79 mW, IR drop
-0.693% (VDD), clock pin slew 59.0 ps at typical. The partition's figures
-are those of release 1.0 (setup +0.166 ns, hold +0.048 ns, 59.61 mW).
+from the whole run make_signoff_6, made from a clean clone of commit
+abbef3f with build/ empty, an empty HOME, 8 threads and SIGNOFF_RECORD
+unset, in one invocation of ``make signoff``, started at 16:50 on
+2026-12-26 in a clone that sits where the locked limits are found, so
+that sign-off checked lock at both levels and each level checked its
+recorded figures. Both levels gave SIGNOFF PASS: the partition with 30
+checks, lock and record (15 of 15) among them, the top with 31 checks,
+lock and record (16 of 16) among them. All 20 steps of the run passed,
+and ``make handoff`` passed after it. The release commit differs from
+abbef3f only in README.md, doc/ and runs/, with runs/signoff.csv
+unchanged.
+
+The top's figures moved with the corrected partition views. They were
+recorded by the run make_signoff_5 (setup +0.219 ns, hold +0.096 ns,
+293.79 mW, IR drop 0.693% (VDD), clock pin slew 59.0 ps at typical) and
+make_signoff_6 gave the same. The partition's figures are those of
+release 1.0 (setup +0.166 ns, hold +0.048 ns, 59.61 mW).
 
 2 Changes since 1.0
 ===================
@@ -88,9 +95,9 @@ Records                runs/ (run table, run records, sign-off record, pictures)
 and fast corners, the final netlist, SPEF at both sign-off corners, one
 SDC per mode, the grid reports at 1.25 times peak and the logs of the BIST
 and TAP runs of the final netlists, with a manifest of sizes, checksums,
-producing runs and the commit. On make_signoff_5 it gave PASS with 27 files, both sign-off
-verdicts PASS and commit 6e8bb44eec75 in its manifest (the commit at the
-start of the run).
+producing runs and the commit. On make_signoff_6 it gave PASS with 27
+files, both sign-off verdicts PASS and commit abbef3fface0 in its
+manifest.
 
 4 Open items
 ============
@@ -118,9 +125,6 @@ of the partition passes them;
 
 The following were not run for this release:
 
-- a whole ``make signoff`` with SIGNOFF_RECORD unset, so that the top
-  checks its recorded figures. The top recorded them in make_signoff_5,
-  because the corrected partition views moved them;
 - the kit's extra rules and density rules at the top, which a release of
   over 10,000 cells leaves out, and metal fill at either level;
 - scan capture on the final netlist, and the views in mbist and shift.

@@ -432,7 +432,7 @@ Inside the partition, the tree is built by the flow's tree builder with
 clusters of at most 8 sinks, the fanout limit of the cell library. Its
 insertion delay from the partition's clock pin is 1.72 to 2.10 ns
 (mean 1.96 ns) at the slow corner (``make clock-arrival`` in
-make_signoff_5), and the partition's views carry it in their arcs.
+make_signoff_6), and the partition's views carry it in their arcs.
 
 At the top, ``clk`` enters on the west edge at the spine and is split into
 two taps, one for the spine and one for the hub, each placed at the middle

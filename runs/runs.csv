@@ -92,4 +92,5 @@ release_top_1,bfn_top,signoff,0.195,,0.056,,0,,signoff --release on the make_sig
 top_rebuild_1,bfn_top,signoff,0.195,,0.056,,0,,top rebuilt from a clean clone of 95ff33f with make_signoff_4 partition: identical DEF and record passes
 top_views_1,bfn_top,signoff,0.219,,0.096,,,,top closed on the partition's corner-scaled views: sign-off passes all but antenna (one scan input at 200.49 after its diode)
 ci_7978c16,both,ci,,,,,,,clean-clone make ci with an empty HOME: passed in 16 minutes beside other runs
-make_signoff_5,both,signoff,0.166,,0.048,,0,,clean clone of 6e8bb44 moved to f69e277 before the top's ECO: SIGNOFF PASS at both levels with lock; the top recorded its figures (setup +0.219 ns, hold +0.096 ns)
+make_signoff_5,both,signoff,0.166,,0.048,,0,,"clean clone of 6e8bb44 moved to f69e277 before the top's ECO: SIGNOFF PASS at both levels with lock; the top recorded its figures (setup +0.219 ns, hold +0.096 ns)"
+make_signoff_6,both,signoff,0.166,,0.048,,0,,clean clone of abbef3f with SIGNOFF_RECORD unset: SIGNOFF PASS at both levels with lock and record (15 of 15; 16 of 16; top setup +0.219 ns hold +0.096 ns); all 20 steps and make handoff pass
