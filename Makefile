@@ -519,15 +519,16 @@ handoff:
 CI_CORES ?= 8
 CI_DIR    = build/ci
 
-.PHONY: ci ci-model ci-cases ci-function ci-flow cases
+.PHONY: ci ci-model ci-cases ci-function ci-function-top ci-function-pfb-eco ci-flow cases
 ci: ci-model ci-cases eco-src
 	mkdir -p $(CI_DIR)
-	$(MAKE) ci-function > $(CI_DIR)/function.log 2>&1 & function=$$!; \
+	$(MAKE) ci-function-top > $(CI_DIR)/function_top.log 2>&1 & top=$$!; \
+	$(MAKE) ci-function-pfb-eco > $(CI_DIR)/function_pfb_eco.log 2>&1 & pfb_eco=$$!; \
 	$(MAKE) ci-flow > $(CI_DIR)/flow.log 2>&1 & flow=$$!; \
-	wait $$function; function_status=$$?; wait $$flow; flow_status=$$?; \
-	cat $(CI_DIR)/function.log $(CI_DIR)/flow.log; \
-	echo "CI function checks: exit $$function_status; flow checks: exit $$flow_status"; \
-	test $$function_status -eq 0 && test $$flow_status -eq 0
+	wait $$top; top_status=$$?; wait $$pfb_eco; pfb_eco_status=$$?; wait $$flow; flow_status=$$?; \
+	cat $(CI_DIR)/function_top.log $(CI_DIR)/function_pfb_eco.log $(CI_DIR)/flow.log; \
+	echo "CI function checks: top exit $$top_status, partition and ECO exit $$pfb_eco_status; flow checks: exit $$flow_status"; \
+	test $$top_status -eq 0 && test $$pfb_eco_status -eq 0 && test $$flow_status -eq 0
 
 ci-model:
 	python3 model/test_model.py
@@ -541,14 +542,19 @@ ci-cases:
 	python3 tests/gen_cases.py --out $(CI_DIR)/cases
 	diff -r -q -x README.rst tests/cases $(CI_DIR)/cases
 
-ci-function:
+# Two chains of about equal length, each at 4 threads beside the flow's 8
+ci-function: ci-function-top ci-function-pfb-eco
+
+ci-function-top:
 	signoff run signoff/bfn_top.toml --only lock,design,bench,mutants,coverage -j 4 \
 	  --out build/signoff/ci_top_function
-	signoff run signoff/bfn_pfb.toml --only lock,design,bench,mutants,coverage -j 4 \
-	  --out build/signoff/ci_pfb_function
 	scripts/four_state_sim.sh --out $(CI_DIR)/four_state
 	scripts/four_state_sim.sh --out $(CI_DIR)/four_state_eco --src $(ECO_SRC)
 	$(MAKE) sram-faults CHECKS=$(CI_DIR)
+
+ci-function-pfb-eco:
+	signoff run signoff/bfn_pfb.toml --only lock,design,bench,mutants,coverage -j 4 \
+	  --out build/signoff/ci_pfb_function
 	signoff run signoff/bfn_top_eco.toml --only lock,design,bench,mutants -j 4 \
 	  --out build/signoff/ci_eco_function
 
