@@ -17,15 +17,16 @@ and tb/, and a script that adds four cells and a pin to the routed 1.0.1
 top (run record eco_tdo_en_1). The partition does not change. The
 released top is the ECO level, ``bfn_top_eco``.
 
-The figures come from the whole run make_signoff_7, in which all three
-levels gave SIGNOFF PASS with lock checked: ``bfn_pfb`` (30 checks,
-record 15 of 15), ``bfn_top``, the 1.0.1 top that the ECO starts from
-(31 checks, record 16 of 16), and ``bfn_top_eco`` (31 checks, frozen 7
-of 7 and goals 7 of 7), which recorded its figures. All 24 steps passed
-in 4 h 8 min, and ``make handoff`` passed after it. That run started from
-5d9601c and moved to ffa7544 before the ECO's build, so it is not a run
-of the release commit. A run from a clean clone of the release commit
-with SIGNOFF_RECORD unset has not been made yet (section 6).
+The release commit is fe69971. The figures come from the whole run
+make_signoff_8, made from a clean clone of that commit with
+SIGNOFF_RECORD unset, in which all three levels gave SIGNOFF PASS with
+lock and record checked: ``bfn_pfb`` (30 checks, record 15 of 15),
+``bfn_top``, the 1.0.1 top that the ECO starts from (31 checks, record 16
+of 16), and ``bfn_top_eco`` (32 checks, frozen 7 of 7, goals 7 of 7 and
+record 16 of 16). All 24 steps passed in 4 h 38 min, and ``make
+handoff`` passed after it. The ECO level's figures were recorded by
+make_signoff_7, and the final DEFs of all three levels are identical by
+MD5 in both runs.
 
 2 Changes since 1.0.1
 =====================
@@ -51,7 +52,8 @@ make signoff           builds and signs off the three levels, and runs the top's
                        own checks on the ECO level
 make handoff           takes the top's views from the ECO level and names it
 CI                     lock, design, bench and mutants of the ECO level, its
-                       four-state run, and ``--early`` on its synthesized netlist
+                       four-state run, and ``--early`` on its synthesized netlist;
+                       the function checks run in two chains beside the flow
 Documents              port tables of the interface specification, the
                        specification and the integration notes; the pin and arc
                        of ``tdo_en`` in the integration notes
@@ -93,8 +95,8 @@ and fast corners, the final netlist, SPEF at both sign-off corners, one
 SDC per mode, the grid reports at 1.25 times peak and the logs of the BIST
 and TAP runs of the final netlists, with a manifest of sizes, checksums,
 producing runs, the commit, the top's level and the release. On
-make_signoff_7 it gave PASS with 27 files, the verdicts of bfn_pfb and
-bfn_top_eco PASS and release 1.1 in its manifest.
+make_signoff_8 it gave PASS with 27 files, commit fe69971, the verdicts
+of bfn_pfb and bfn_top_eco PASS and release 1.1 in its manifest.
 
 4 Open items
 ============
@@ -104,17 +106,21 @@ signoff/pending holds no item. The following weaknesses are known:
 - the ECO cost ``tdo`` 0.10 ns of its 45 ns budget, because the wire to
   its port buffer now runs beside the enable's (slack +3.489 ns);
 - in two of five further mutant draws of the ECO level (seeds 2 and 3)
-  fewer than 85 % were caught, by survivors outside the ECO that were
-  not analysed, and one draw found that the BIST snapshot of the TAP
-  needs no reset to pass (runs/mutants.rst, section 5);
-
+  fewer than 85 % were caught. Of their 23 survivors, three can be seen at
+  the pins with stimuli that the bench lacks: negative full scale on a
+  beam other than beam 0, subband samples beyond the clamp of the spatial
+  FFT's 45 degree rotations, and configuration beats inside a BIST run,
+  which needs a rule in the specification first (runs/mutants.rst,
+  section 6). The bench of release 1.1 does not contain them;
+- one mutant draw found that the BIST snapshot of the TAP needs no reset
+  to pass (runs/mutants.rst, section 5);
 - under the kit's Liberty revision 0.1.4 the partition's hold margin is
   +0.004 ns at the fast corner in flat timing (+0.048 ns under the
   platform's 0.1.3, which sign-off reads);
 - one gate at the top (``u_sched.wr_word_q[20]``, 183.36) and one in the
-partition (188.54) stay within 10 % of the antenna limit by the router's
-reading, scan inputs of flops at their largest drive; the strict check
-of the partition passes them;
+  partition (188.54) stay within 10 % of the antenna limit by the router's
+  reading, scan inputs of flops at their largest drive; the strict check
+  of the partition passes them;
 - the setup margin covers about 3% more capacitance on every net, so the
   chip must time the block again with its metal fill (integration notes,
   section 8);
@@ -125,7 +131,7 @@ of the partition passes them;
   that reports done early) is seen by no test at the pins.
 
 5 Own checks on the ECO level
-============================
+=============================
 
 The top's own checks run on the ECO level, the layout that ships:
 four-state and SRAM probe runs on the patched sources, column path,
@@ -140,10 +146,6 @@ in make_signoff_6 on the same final DEF.
 =========
 
 The following were not run for this release:
-
-- ``make signoff`` from a clean clone of the release commit with
-  SIGNOFF_RECORD unset, in which the ECO level checks its recorded
-  figures;
 
 - the kit's extra rules and density rules at the top, which a release of
   over 10,000 cells leaves out, and metal fill at either level;

@@ -216,8 +216,9 @@ default  27 of 30 (90 %)        17 of 20 (85 %)        3, all caught, none in th
 Only the default draw is judged by sign-off. The survivors that keep the
 draws of seeds 2 and 3 under the bar of 85 % lie in the filter banks, the
 FFTs, BIST, the lane FIFOs and the scheduler, outside the ECO. The patch
-only adds checks, so they would survive the 1.0.1 bench too, but those
-draws were not run on it and the survivors were not analysed. Mutant 4 of
+only adds checks, so they would survive the 1.0.1 bench too. Those draws
+were not run on the 1.0.1 bench, and their survivors are analysed in
+section 6. Mutant 4 of
 seed 4 leaves the BIST snapshot unreset. After ``trst_n`` the status
 register captures 0 in ``ready`` until a request is answered, and the
 interface specification (section 6.3) gives no value for the other bits
@@ -241,3 +242,68 @@ also high in Exit1-DR                        ``tdo_en is 1 after the falling TCK
 port not connected in ``bfn_top``            as one falling edge late; the four-state run reports
                                              ``tdo_en = z`` and fails with 800 unknown values
 ==========================================  =====================================================
+
+6 Survivors of draws 2 and 3
+============================
+
+The 23 survivors of the draws with ``--seed 2`` (8 of all, 5 of control)
+and ``--seed 3`` (6 of all, 4 of control) on the ECO level were read
+against the specification, the interface specification and the 12 runs
+of the bench. Eleven judgments were tried by runs on scratch copies of
+the ECO sources and each draw's mutated top, built with the Verilator
+options of the mutant runs. The other twelve rest on reading the RTL, and
+none was proved formally. The classes are given in the following table.
+
+==================================  ======  ======  =====================================
+Class                               Seed 2  Seed 3  Mutants
+==================================  ======  ======  =====================================
+seen at the pins, no run covers it  2       1       seed 2: 4, 9; seed 3: 14
+seen only by the probe build        5       1       seed 2: 17, 28, 92, 100, 104; seed 3: 2
+not seen at the pins                1       3       seed 2: 14; seed 3: 12, 27, 97
+equivalent by reading               5       5       seed 2: 15, 20, 22, 90, 91;
+                                                    seed 3: 11, 31, 95, 101, 102
+==================================  ======  ======  =====================================
+
+The probe build (tb/sram_probes.sv, the bist run) stops on the BIST_EN
+rule at the SRAM concerned for seed 2 mutants 17 and 100 and seed 3
+mutant 2, and reads a wrong MBIST_STATUS in its fault sweep for seed 2
+mutants 28, 92 and 104 (0005 instead of 080d, 020d and 002d). Those runs
+compiled the kit models that the mutant runs use, not the kit files of
+``make sram-faults``. Of the survivors not seen at the pins, seed 3
+mutant 12 leaves ``u_pfb1.u_io.cycle_q`` unreset, and a four-state run of
+a hand copy reports ``up_valid`` unknown until the lock (3,411 unknown
+values), so the four-state run would catch it. Seed 3 mutant 97 starts
+the ``u_ctin`` March engine one cycle late, and the run still ends at
+cycle 2,574, so the probe build passes it too. Seed 3 mutant 31 clears
+bit 6 of ``dot_re``, which is only used rounded at bit 14, and an
+exhaustive check over plus and minus 2^26 found no changed result.
+
+The three mutants that the pins can see need stimuli that no run of the
+bench contains. They are given in the following table, by seed and
+number, with the result of a scratch run that adds the stimulus. Each scratch run passes on the
+unmutated top.
+
+=======  ==================================  ============================  ======================================
+Mutant   Change                              Missing stimulus              Scratch run on the mutant
+=======  ==================================  ============================  ======================================
+2/4      beam 4 Q of the synthesis MAC       negative full scale steered   36 errors: Q -2040 instead of -2048
+         clamps at -2040                     to a beam other than beam 0
+3/14     no clamp at -32768 on the           subband samples over 32767    beam 5 words wrong up to the bench's
+         imaginary part of the 45 degree     in magnitude at the 45 degree limit of 40 errors
+         rotation of the spatial FFT         rotations (full-scale taps)
+2/9      ``dp_stop`` never rises, so         configuration beats inside a  CFG_STATUS reads 0413 (tables valid)
+         configuration beats are taken       BIST run, then CFG_STATUS     instead of both tables invalid
+         during a BIST run
+=======  ==================================  ============================  ======================================
+
+The first two stimuli lie within the interface specification and can
+join the bench. The third rests on the RTL refusing configuration beats
+during a BIST run, which neither specification states, and the model
+raises a stimulus error for a beat near a BIST window. That rule must be
+written into the specification and the model before such a run can join
+the bench. The bench of release 1.1 is tb/bfn_tb.sv with the ``tdo_en``
+patch, so none of the three runs is in it. The scratch cases and scripts
+are not part of the repository. With all three stimuli in the bench,
+seed 2 would catch 24 of 30 (80 %) and seed 3 25 of 30 (83.3 %) in the
+all set, still under the bar. The rest of the gap is made of survivors
+that are equivalent by reading but undecided by the mutant tool.

@@ -12,54 +12,54 @@ placements of the hardened partition `bfn_pfb` and 15 SRAMs in all.
 
 Release 1.1 adds the output `tdo_en`, the enable of the chip's TDO pad, as
 a functional ECO on the routed top of release 1.0.1, whose RTL and build
-scripts stay frozen. The released top is the ECO level `bfn_top_eco`. In
-the whole run make_signoff_7 (`runs/make_signoff_7.rst`) all three levels
-gave SIGNOFF PASS with lock checked: the partition `bfn_pfb` (30 checks,
+scripts stay frozen. The released top is the ECO level `bfn_top_eco`.
+Release 1.1 is signed off by the whole run make_signoff_8
+(`runs/make_signoff_8.rst`), made from a clean clone of the release
+commit fe69971 with SIGNOFF_RECORD unset. All three levels gave SIGNOFF
+PASS with lock and record checked: the partition `bfn_pfb` (30 checks,
 record 15 of 15), the 1.0.1 top `bfn_top` that the ECO starts from (31
-checks, record 16 of 16) and `bfn_top_eco` (31 checks, frozen and the
-ECO's goals among them), which recorded its figures in that run. That
-run moved from 5d9601c to ffa7544 before the ECO's build, and no run of
-the release commit with SIGNOFF_RECORD unset has been made yet, so
-release 1.1 is not yet signed off by that run. `signoff/pending` holds
-no item.
+checks, record 16 of 16) and `bfn_top_eco` (32 checks, frozen 7 of 7,
+goals 7 of 7 and record 16 of 16). All 24 steps of the project's own
+checks passed, and `make handoff` passed with the ECO level's views.
+`signoff/pending` holds no item.
 
 ## Targets and results
 
 The targets of the specification are compared with the results of the
-whole run make_signoff_7 in the following table, for the partition and
+whole run make_signoff_8 in the following table, for the partition and
 the ECO level that ships. Power and IR drop come
 from sign-off's own analysis of the workload run at the slow corner, with
 the kit's SRAM Liberty views.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Throughput | 8 beam samples every 9 cycles | 9.00 cycles per beam set | bench `workload` in `make_signoff_7` |
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 30 checks, lock and record (15 of 15) among them | `make_signoff_7` |
-| Sign-off, top 1.0.1 (ECO start) | SIGNOFF PASS | SIGNOFF PASS, 31 checks, lock and record (16 of 16) among them | `make_signoff_7` |
-| Sign-off, ECO level `bfn_top_eco` | SIGNOFF PASS | SIGNOFF PASS, 31 checks, lock, frozen (7 of 7) and goals (7 of 7) among them; figures recorded | `make_signoff_7` |
-| ECO on the frozen top | no start cell moved | 4 cells added, 0 moved or removed, 28 nets rerouted | `eco_tdo_en_1`, `make_signoff_7` |
-| Setup, slow corner, 7.233 ns, every mode | slack >= 0 | partition +0.166 ns, top +0.219 ns | `make_signoff_7` |
-| Hold, every corner | slack >= 0 | partition +0.048 ns, top +0.096 ns | `make_signoff_7` |
-| Flat timing, Liberty 0.1.3 and 0.1.4 | slack >= 0 | top 0.1.3 +0.219 / +0.050 ns, 0.1.4 +0.105 / +0.021 ns; partition 0.1.4 +0.084 / +0.004 ns (setup / hold) | `make flat-timing` in `make_signoff_7` |
-| Clock pin slew, typical | at most 150 ps | partition 73.3 ps, top 59.0 ps | `make_signoff_7` |
-| Views against sign-off port slack | within the stated tolerance | partition 8 port checks, ECO top 24 (column input, beam output, TAP with `tdo_en`) within tolerance at every corner | `make view-arcs` on `make_signoff_7` |
-| Partition outline | 1,753.44 x 1,168.02 um (frozen) | 1,753.44 x 1,168.02 um | `make_signoff_7` |
-| Top outline | 5,470.08 x 2,735.04 um (frozen) | 5,470.08 x 2,735.04 um; 12 tap landings on the locked points, which are the abstract's only supply pins | `make_signoff_7` |
-| Plain channels | at most 40 um | 40.0 um | `make channels-top` in `make_signoff_7` |
-| Column pin to partition | 4 cycles | 4 flops on every path, 208 pins to 192 register bits | `make column-path` in `make_signoff_7` |
-| Static IR drop at peak | top 1.2%, partition 0.4% | top 0.693% (VDD), 0.647% (VSS); partition 0.039% (VDD) | `make_signoff_7` |
-| Static IR drop at 1.25 x peak | 2% for both levels together | 0.915% (VDD), 0.857% (VSS) | `make grid-report` on `make_signoff_7` |
-| Grid current at 1.25 x peak | under 70% of the DC limit | worst grid shape 18.4% of the limit; worst tap landing (S3) 34.0% of the limit | `make grid-report` on `make_signoff_7` |
-| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | passes | `make tm2-top` in `make_signoff_7` |
-| Peak power (workload) | | 293.79 mW, of which 59.61 mW per partition | `make_signoff_7` |
-| DRC, LVS, antennas | clean | clean at both levels | `make_signoff_7` |
-| Antenna ratio, only a real diode protects | the kit's ratio of 200 | no gate over 200 at either level | `make antenna-pfb`, `make antenna-top` in `make_signoff_7` |
-| Scan shift, 11 chains | every chain shifts | 36,450 scan flops, 4,273-cycle shift matches | `make scan-sim` in `make_signoff_7` |
-| Memory BIST on 15 SRAMs, TAP | passes on the final netlist | bist and tap pass on the ECO netlist, `tdo_en` checked at 908 falling TCK edges in all 16 states; a stuck read bit in each SRAM is reported | `make netlist-sim`, `make sram-faults` in `make_signoff_7` |
-| No control output unknown after reset | four-state simulation | 0 unknown values in 130,994 samples (ECO sources, `tdo_en` among them) | `make four-state` in `make_signoff_7` |
-| Coverage | 90% lines and branches | partition 97.6% lines, 97.0% branches; ECO top 98.4%, 97.3% | `make_signoff_7` |
-| Mutants | the limits' bars | partition 26 of 30 (control 17 of 20), ECO top 27 of 30 (17 of 20); survivors in `runs/mutants.rst` | `make_signoff_7` |
-| Cells, partition | 71,000 ceiling (twice the corrected plan of 35,500) | 35,470 logic cells | `make_signoff_7` |
+| Throughput | 8 beam samples every 9 cycles | 9.00 cycles per beam set | bench `workload` in `make_signoff_8` |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 30 checks, lock and record (15 of 15) among them | `make_signoff_8` |
+| Sign-off, top 1.0.1 (ECO start) | SIGNOFF PASS | SIGNOFF PASS, 31 checks, lock and record (16 of 16) among them | `make_signoff_8` |
+| Sign-off, ECO level `bfn_top_eco` | SIGNOFF PASS | SIGNOFF PASS, 32 checks, lock, frozen (7 of 7), goals (7 of 7) and record (16 of 16) among them | `make_signoff_8` |
+| ECO on the frozen top | no start cell moved | 4 cells added, 0 moved or removed, 28 nets rerouted | `eco_tdo_en_1`, `make_signoff_8` |
+| Setup, slow corner, 7.233 ns, every mode | slack >= 0 | partition +0.166 ns, top +0.219 ns | `make_signoff_8` |
+| Hold, every corner | slack >= 0 | partition +0.048 ns, top +0.096 ns | `make_signoff_8` |
+| Flat timing, Liberty 0.1.3 and 0.1.4 | slack >= 0 | top 0.1.3 +0.219 / +0.050 ns, 0.1.4 +0.105 / +0.021 ns; partition 0.1.4 +0.084 / +0.004 ns (setup / hold) | `make flat-timing` in `make_signoff_8` |
+| Clock pin slew, typical | at most 150 ps | partition 73.3 ps, top 59.0 ps | `make_signoff_8` |
+| Views against sign-off port slack | within the stated tolerance | partition 8 port checks, ECO top 24 (column input, beam output, TAP with `tdo_en`) within tolerance at every corner | `make view-arcs` on `make_signoff_8` |
+| Partition outline | 1,753.44 x 1,168.02 um (frozen) | 1,753.44 x 1,168.02 um | `make_signoff_8` |
+| Top outline | 5,470.08 x 2,735.04 um (frozen) | 5,470.08 x 2,735.04 um; 12 tap landings on the locked points, which are the abstract's only supply pins | `make_signoff_8` |
+| Plain channels | at most 40 um | 40.0 um | `make channels-top` in `make_signoff_8` |
+| Column pin to partition | 4 cycles | 4 flops on every path, 208 pins to 192 register bits | `make column-path` in `make_signoff_8` |
+| Static IR drop at peak | top 1.2%, partition 0.4% | top 0.693% (VDD), 0.647% (VSS); partition 0.039% (VDD) | `make_signoff_8` |
+| Static IR drop at 1.25 x peak | 2% for both levels together | 0.915% (VDD), 0.857% (VSS) | `make grid-report` on `make_signoff_8` |
+| Grid current at 1.25 x peak | under 70% of the DC limit | worst grid shape 18.4% of the limit; worst tap landing (S3) 34.0% of the limit | `make grid-report` on `make_signoff_8` |
+| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | passes | `make tm2-top` in `make_signoff_8` |
+| Peak power (workload) | | 293.79 mW, of which 59.61 mW per partition | `make_signoff_8` |
+| DRC, LVS, antennas | clean | clean at both levels | `make_signoff_8` |
+| Antenna ratio, only a real diode protects | the kit's ratio of 200 | no gate over 200 at either level | `make antenna-pfb`, `make antenna-top` in `make_signoff_8` |
+| Scan shift, 11 chains | every chain shifts | 36,450 scan flops, 4,273-cycle shift matches | `make scan-sim` in `make_signoff_8` |
+| Memory BIST on 15 SRAMs, TAP | passes on the final netlist | bist and tap pass on the ECO netlist, `tdo_en` checked at 908 falling TCK edges in all 16 states; a stuck read bit in each SRAM is reported | `make netlist-sim`, `make sram-faults` in `make_signoff_8` |
+| No control output unknown after reset | four-state simulation | 0 unknown values in 130,994 samples (ECO sources, `tdo_en` among them) | `make four-state` in `make_signoff_8` |
+| Coverage | 90% lines and branches | partition 97.6% lines, 97.0% branches; ECO top 98.4%, 97.3% | `make_signoff_8` |
+| Mutants | the limits' bars | partition 26 of 30 (control 17 of 20), ECO top 27 of 30 (17 of 20); survivors in `runs/mutants.rst` | `make_signoff_8` |
+| Cells, partition | 71,000 ceiling (twice the corrected plan of 35,500) | 35,470 logic cells | `make_signoff_8` |
 
 The partition was planned at 17,000 cells. Its first synthesis counted
 about twice that, because the two FFTs hold radix-4 accumulators and a
@@ -91,7 +91,10 @@ four-state Icarus simulation and the SRAM probe runs on the RTL, takes the
 partition through global placement with its floorplan and placed-design
 checks, and runs `signoff --early` on both levels. For the ECO level it
 runs lock, design, bench and mutants, the four-state run of the patched
-sources and `signoff --early` on its synthesized netlist.
+sources and `signoff --early` on its synthesized netlist. The function
+checks run in two chains beside the flow, and a clean-clone run took 995 s
+beside the partition build of make_signoff_8
+(ci_fe69971 in `runs/runs.csv`).
 
     make signoff
 
@@ -113,8 +116,8 @@ sign-off port slack, and the clock arrival at both levels' registers. Steps that
 the partition run beside the top's build. SIGNOFF_RECORD names the levels
 whose sign-off writes `runs/signoff.csv` (`bfn_pfb`, `bfn_top`,
 `bfn_top_eco`, or `1` for all); a level not named is checked against the
-recorded figures. The run took 4 h 8 min at 8 threads, beside two CI runs
-(make_signoff_7).
+recorded figures. The run took 4 h 38 min at 8 threads, with one CI run
+beside its first 17 minutes (make_signoff_8).
 
     make handoff
 
