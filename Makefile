@@ -17,7 +17,10 @@ help:
 	@echo "                   route-top final-top eco-top views-top timing-top early-top"
 	@echo "                   clock-slew-top"
 	@echo "ECO of release 1.1: eco-src synth-eco eco-tdo-en views-eco clock-slew-eco build-eco"
-	@echo "own checks:        four-state column-path flat-timing scan-sim netlist-sim fill-margin"
+	@echo "fill levels:       build-pfb-fill (spares-pfb-fill decaps-pfb-fill metal-pfb-fill final-pfb-fill"
+	@echo "                   feol-pfb-fill views-pfb-fill), build-top-fill (straps-top-fill spares-top-fill"
+	@echo "                   decaps-top-fill metal-top-fill final-top-fill feol-top-fill views-top-fill)"
+	@echo "own checks:        four-state column-path flat-timing fill-timing density-top scan-sim netlist-sim"
 	@echo "                   em-pfb em-top tm2-top channels-top antenna-top antenna-pfb"
 	@echo "                   grid-report sram-faults clock-arrival view-arcs"
 	@echo "whole design:      signoff (every level to GDS, sign-off, own checks), handoff"
@@ -330,23 +333,222 @@ early-top:
 	  -D pfb_views=$(PFB_VIEWS)
 
 # ============================================================================
+# Fill level of the partition, release 1.2
+# ============================================================================
+
+# Each stage reads the database that the stage before saved in the variant
+# fill, starting from the 1.0.1 partition's final database, which stays as
+# it is. Python stages run in openroad -python.
+PFB_FILL_VARIANT = fill
+PFB_FILL_RESULTS = $(PFB_WORK)/results/ihp-sg13g2/bfn_pfb/$(PFB_FILL_VARIANT)
+PFB_FILL_VIEWS   = $(CURDIR)/build/pfb/views_fill
+PFB_FILL_FLOW    = $(ORFS) DESIGN_CONFIG=$(PFB_CONFIG) WORK_HOME=$(PFB_WORK) \
+                   FLOW_VARIANT=$(PFB_FILL_VARIANT) FILL_START_SDC=../$(PFB_VARIANT)/6_final.sdc
+ODB_PYTHON       = openroad -python -no_init -exit
+
+# The fill generator reads a stream of the database with the decaps, made
+# as do-gds makes 6_final.gds. The flow's klayout.lyt finds its LEFs from
+# the DEF's folder, so the DEF is written beside 6_final's.
+define stream_decaps
+	FILL_IN_ODB=$(1)/6_0_decaps.odb FILL_OUT_DEF=$(1)/6_0_decaps.def \
+	  openroad -no_init -exit flow/fill/write_def.tcl
+	cd $(1) && GDS_ALLOW_EMPTY="$$($(2) print-GDS_ALLOW_EMPTY | sed -n 's/^GDS_ALLOW_EMPTY: //p')" \
+	  klayout -zz -rd design_name=$(3) -rd in_def=6_0_decaps.def \
+	  -rd in_files="$$($(2) print-GDSOAS_FILES | sed -n 's/^GDSOAS_FILES: //p')" \
+	  -rd seal_file="" -rd out_file=6_0_decaps.gds -rd layer_map="" \
+	  -rd tech_file=$$($(2) print-OBJECTS_DIR | sed -n 's/^OBJECTS_DIR: //p')/klayout.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py
+endef
+
+# Fill clearance and quiet nets (integration notes, section 8)
+FILL_CLEARANCE       = 0.42
+FILL_TARGETS         = --target Metal2=0.6 --target Metal3=0.6
+FILL_QUIET_SLACK     = 0.3
+FILL_QUIET_RULES     = clock 1.0 0.5; data 2.0 0.5
+
+.PHONY: spares-pfb-fill decaps-pfb-fill metal-pfb-fill final-pfb-fill feol-pfb-fill build-pfb-fill
+spares-pfb-fill:
+	mkdir -p $(PFB_FILL_RESULTS)
+	FILL_IN_ODB=$(PFB_RESULTS)/6_final.odb FILL_OUT_ODB=$(PFB_FILL_RESULTS)/6_0_spares.odb \
+	  $(ODB_PYTHON) flow/fill/spares.py
+	$(PFB_FILL_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/fill/route_spares.tcl RUN_LOG_NAME_STEM=6_0_route_spares
+
+decaps-pfb-fill:
+	FILL_IN_ODB=$(PFB_FILL_RESULTS)/6_0_routed.odb FILL_OUT_ODB=$(PFB_FILL_RESULTS)/6_0_decaps.odb \
+	  $(ODB_PYTHON) flow/fill/decaps.py
+
+metal-pfb-fill:
+	$(PFB_FILL_FLOW) FILL_QUIET_SLACK=$(FILL_QUIET_SLACK) \
+	  run RUN_SCRIPT=$(CURDIR)/flow/fill/quiet_nets.tcl RUN_LOG_NAME_STEM=6_0_quiet_nets
+	FILL_IN_ODB=$(PFB_FILL_RESULTS)/6_0_decaps.odb FILL_QUIET_NETS=$(PFB_FILL_RESULTS)/6_0_quiet_nets.txt \
+	  FILL_QUIET_RULES="$(FILL_QUIET_RULES)" FILL_OUT_ZONES=$(PFB_FILL_RESULTS)/6_0_quiet_zones.txt \
+	  $(ODB_PYTHON) flow/fill/fill_select.py
+	$(call stream_decaps,$(PFB_FILL_RESULTS),$(PFB_FILL_FLOW),bfn_pfb)
+	FILL_IN_ODB=$(PFB_FILL_RESULTS)/6_0_decaps.odb FILL_OUT_EXCLUDE=$(PFB_FILL_RESULTS)/6_0_exclude.txt \
+	  $(ODB_PYTHON) flow/fill/keepout.py
+	$(PYTHON_EXE) flow/fill/metal_fill_gds.py --gds $(PFB_FILL_RESULTS)/6_0_decaps.gds --top bfn_pfb \
+	  --clearance $(FILL_CLEARANCE) $(FILL_TARGETS) --exclude-file $(PFB_FILL_RESULTS)/6_0_exclude.txt \
+	  --exclude-file $(PFB_FILL_RESULTS)/6_0_quiet_zones.txt --out $(PFB_FILL_RESULTS)/6_0_fill_boxes.txt
+	FILL_IN_ODB=$(PFB_FILL_RESULTS)/6_0_decaps.odb FILL_BOXES=$(PFB_FILL_RESULTS)/6_0_fill_boxes.txt \
+	  FILL_OUT_ODB=$(PFB_FILL_RESULTS)/6_0_metal.odb $(ODB_PYTHON) flow/fill/fill_import.py
+	FILL_IN_ODB=$(PFB_FILL_RESULTS)/6_0_metal.odb FILL_OUT_ODB=$(PFB_FILL_RESULTS)/6_1_fill.odb \
+	  FILL_QUIET_NETS=$(PFB_FILL_RESULTS)/6_0_quiet_nets.txt FILL_QUIET_RULES="$(FILL_QUIET_RULES)" \
+	  FILL_EXCLUDE_BLOCKS=1 $(ODB_PYTHON) flow/fill/fill_select.py
+	cp $(PFB_RESULTS)/6_final.sdc $(PFB_FILL_RESULTS)/6_1_fill.sdc
+
+final-pfb-fill:
+	$(PFB_FILL_FLOW) do-6_report do-gds
+
+feol-pfb-fill:
+	$(PYTHON_EXE) scripts/feol_fill.py --gds $(PFB_FILL_RESULTS)/6_final.gds --top bfn_pfb \
+	  --out $(PFB_FILL_RESULTS)/6_final_feol.gds
+
+# Views for the top: setup corners from the extraction with the fill tied to
+# VSS, the fast corner from the one without fill, which is the worse case
+# for hold. The LEF and its pins are those of the 1.0.1 partition.
+.PHONY: views-pfb-fill views-pfb-fill-corners
+views-pfb-fill:
+	$(PFB_FILL_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/fill/extract_fill.tcl RUN_LOG_NAME_STEM=6_final_extract_fill
+	$(MAKE) --no-print-directory PFB_VARIANT=$(PFB_FILL_VARIANT) PFB_VIEW_DIR=$(PFB_FILL_VIEWS) \
+	  PFB_VIEW_SOURCE=6_final views-pfb-fill-corners
+	cp $(PFB_FILL_RESULTS)/6_final_feol.gds $(PFB_FILL_VIEWS)/bfn_pfb.gds
+
+views-pfb-fill-corners:
+	rm -f $(PFB_VIEW_DIR)/READY $(PFB_VIEW_DIR)/bfn_pfb.gds
+	PFB_VIEW_LEF=1 VIEW_SPEF=$(PFB_RESULTS)/6_final_fill.spef $(PFB_VIEW_RUN) CORNERS=slow RUN_LOG_NAME_STEM=views_slow
+	VIEW_SPEF=$(PFB_RESULTS)/6_final_fill.spef $(PFB_VIEW_RUN) CORNERS=typ RUN_LOG_NAME_STEM=views_typ
+	$(PFB_VIEW_RUN) CORNERS=fast RUN_LOG_NAME_STEM=views_fast
+	python3 flow/pfb/check_views.py --rtl rtl/pfb/bfn_pfb.v \
+	  --odb $(PFB_RESULTS)/6_final.odb --views $(PFB_VIEW_DIR)
+	echo "$$(date -u '+%Y-%m-%d %H:%M UTC') bfn_pfb_fill views from 6_final" > $(PFB_VIEW_DIR)/READY
+
+build-pfb-fill:
+	$(MAKE) NUM_CORES=$(SIGNOFF_CORES) spares-pfb-fill decaps-pfb-fill metal-pfb-fill final-pfb-fill feol-pfb-fill \
+	  views-pfb-fill
+
+# ============================================================================
+# Fill level of the top, release 1.2
+# ============================================================================
+
+# Starts from the final database of the TDO enable ECO and takes the filled
+# partition's views. The keep-out of the process monitor and the partitions
+# get no fill from the top.
+TOP_FILL_VARIANT = fill
+TOP_FILL_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/bfn_top/$(TOP_FILL_VARIANT)
+TOP_FILL_FLOW    = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
+                   FLOW_VARIANT=$(TOP_FILL_VARIANT) PFB_VIEWS=$(PFB_FILL_VIEWS) \
+                   VERILOG_FILES="$(ECO_VERILOG)" SDC_FILE=$(CURDIR)/$(ECO_SDC) \
+                   FILL_START_SDC=../$(ECO_VARIANT)/6_final.sdc
+TOP_STRAP_WIDTH  = 16.0
+
+.PHONY: straps-top-fill spares-top-fill decaps-top-fill metal-top-fill final-top-fill feol-top-fill build-top-fill
+straps-top-fill:
+	mkdir -p $(TOP_FILL_RESULTS)
+	FILL_IN_ODB=$(ECO_RESULTS)/6_final.odb FILL_OUT_ODB=$(TOP_FILL_RESULTS)/6_0_straps.odb \
+	  STRAP_WIDTH=$(TOP_STRAP_WIDTH) $(ODB_PYTHON) flow/fill/narrow_straps.py
+
+spares-top-fill:
+	FILL_IN_ODB=$(TOP_FILL_RESULTS)/6_0_straps.odb FILL_OUT_ODB=$(TOP_FILL_RESULTS)/6_0_spares.odb \
+	  $(ODB_PYTHON) flow/fill/spares.py
+	$(TOP_FILL_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/fill/route_spares.tcl RUN_LOG_NAME_STEM=6_0_route_spares
+
+decaps-top-fill:
+	FILL_IN_ODB=$(TOP_FILL_RESULTS)/6_0_routed.odb FILL_OUT_ODB=$(TOP_FILL_RESULTS)/6_0_decaps.odb \
+	  $(ODB_PYTHON) flow/fill/decaps.py
+
+metal-top-fill:
+	$(TOP_FILL_FLOW) FILL_QUIET_SLACK=$(FILL_QUIET_SLACK) \
+	  run RUN_SCRIPT=$(CURDIR)/flow/fill/quiet_nets.tcl RUN_LOG_NAME_STEM=6_0_quiet_nets
+	FILL_IN_ODB=$(TOP_FILL_RESULTS)/6_0_decaps.odb FILL_QUIET_NETS=$(TOP_FILL_RESULTS)/6_0_quiet_nets.txt \
+	  FILL_QUIET_RULES="$(FILL_QUIET_RULES)" FILL_OUT_ZONES=$(TOP_FILL_RESULTS)/6_0_quiet_zones.txt \
+	  $(ODB_PYTHON) flow/fill/fill_select.py
+	$(call stream_decaps,$(TOP_FILL_RESULTS),$(TOP_FILL_FLOW),bfn_top)
+	FILL_IN_ODB=$(TOP_FILL_RESULTS)/6_0_decaps.odb FILL_OUT_EXCLUDE=$(TOP_FILL_RESULTS)/6_0_exclude.txt \
+	  $(ODB_PYTHON) flow/fill/keepout.py
+	$(PYTHON_EXE) flow/fill/metal_fill_gds.py --gds $(TOP_FILL_RESULTS)/6_0_decaps.gds --top bfn_top \
+	  --clearance $(FILL_CLEARANCE) $(FILL_TARGETS) --exclude-file $(TOP_FILL_RESULTS)/6_0_exclude.txt \
+	  --exclude-file $(TOP_FILL_RESULTS)/6_0_quiet_zones.txt --out $(TOP_FILL_RESULTS)/6_0_fill_boxes.txt
+	FILL_IN_ODB=$(TOP_FILL_RESULTS)/6_0_decaps.odb FILL_BOXES=$(TOP_FILL_RESULTS)/6_0_fill_boxes.txt \
+	  FILL_OUT_ODB=$(TOP_FILL_RESULTS)/6_0_metal.odb $(ODB_PYTHON) flow/fill/fill_import.py
+	FILL_IN_ODB=$(TOP_FILL_RESULTS)/6_0_metal.odb FILL_OUT_ODB=$(TOP_FILL_RESULTS)/6_1_fill.odb \
+	  FILL_QUIET_NETS=$(TOP_FILL_RESULTS)/6_0_quiet_nets.txt FILL_QUIET_RULES="$(FILL_QUIET_RULES)" \
+	  FILL_EXCLUDE_BLOCKS=1 $(ODB_PYTHON) flow/fill/fill_select.py
+	cp $(ECO_RESULTS)/6_final.sdc $(TOP_FILL_RESULTS)/6_1_fill.sdc
+
+final-top-fill:
+	$(TOP_FILL_FLOW) do-6_report do-gds
+
+feol-top-fill:
+	keepout=$$(FILL_IN_ODB=$(TOP_FILL_RESULTS)/6_final.odb $(ODB_PYTHON) flow/fill/keepout.py | sed -n 's/^keepout //p'); \
+	test -n "$$keepout" && \
+	$(PYTHON_EXE) scripts/feol_fill.py --gds $(TOP_FILL_RESULTS)/6_final.gds --top bfn_top \
+	  --keepout $$keepout --out $(TOP_FILL_RESULTS)/6_final_feol.gds
+
+# Views and clock slew as for the ECO, with the setup corners and the slew
+# from the extraction with the fill tied to VSS
+TOP_FILL_REPORTS = $(TOP_WORK)/reports/ihp-sg13g2/bfn_top/$(TOP_FILL_VARIANT)
+TOP_FILL_LOGS    = $(TOP_WORK)/logs/ihp-sg13g2/bfn_top/$(TOP_FILL_VARIANT)
+TOP_FILL_SPEF    = $(TOP_FILL_RESULTS)/6_final_fill.spef
+
+.PHONY: views-top-fill clock-slew-top-fill
+views-top-fill:
+	$(TOP_FILL_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/fill/extract_fill.tcl RUN_LOG_NAME_STEM=6_final_extract_fill
+	rm -f $(TOP_FILL_RESULTS)/bfn_top.lef $(TOP_FILL_RESULTS)/bfn_top_*.lib
+	VIEW_SPEF=$(TOP_FILL_SPEF) $(TOP_FILL_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/top/views.tcl CORNERS=slow \
+	  RUN_LOG_NAME_STEM=views_slow
+	VIEW_SPEF=$(TOP_FILL_SPEF) $(TOP_FILL_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/top/views.tcl CORNERS=typ \
+	  RUN_LOG_NAME_STEM=views_typ
+	$(TOP_FILL_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/top/views.tcl CORNERS=fast RUN_LOG_NAME_STEM=views_fast
+	$(TOP_FILL_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/top/abstract.tcl RUN_LOG_NAME_STEM=abstract
+	$(TOP_FILL_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/top/pin_access.tcl RUN_LOG_NAME_STEM=pin_access
+	python3 flow/top/check_views.py --rtl $(ECO_SRC)/rtl/top/bfn_top.v \
+	  --odb $(TOP_FILL_RESULTS)/6_final.odb --views $(TOP_FILL_RESULTS)
+
+clock-slew-top-fill:
+	rm -f $(TOP_FILL_REPORTS)/clock_slew.txt
+	mkdir -p $(TOP_FILL_REPORTS)
+	for corner in slow typ fast; do \
+	  BFN_STAGE=6_final CLOCK_SLEW_BAR=0.150 VIEW_SPEF=$(TOP_FILL_SPEF) $(TOP_FILL_FLOW) run CORNERS=$$corner \
+	    RUN_SCRIPT=$(CURDIR)/flow/top/report_clock_slew.tcl \
+	    RUN_LOG_NAME_STEM=6_final_clock_slew_$$corner > /dev/null || exit 1; \
+	  grep -h 'worst' $(TOP_FILL_LOGS)/6_final_clock_slew_$$corner.log >> $(TOP_FILL_REPORTS)/clock_slew.txt || exit 1; \
+	done
+	cat $(TOP_FILL_REPORTS)/clock_slew.txt
+
+build-top-fill:
+	$(MAKE) NUM_CORES=$(SIGNOFF_CORES) straps-top-fill spares-top-fill decaps-top-fill metal-top-fill \
+	  final-top-fill feol-top-fill views-top-fill clock-slew-top-fill
+
+# ============================================================================
 # Own checks of the final layouts
 # ============================================================================
 
-# Sign-off runs of each level, whose IR solutions the current-density
-# checks read
-PFB_SIGNOFF = build/signoff/bfn_pfb
-CHECKS      = build/checks
+CHECKS = build/checks
 
-# The top's own checks and the hand-off take the level that TOP_LEVEL names:
-# bfn_top_eco, the TDO enable ECO of release 1.1 that ships, with its
-# patched sources (make eco-src), its SDC and its sign-off run, or bfn_top,
-# the 1.0.1 top that the ECO starts from
-TOP_LEVEL ?= bfn_top_eco
-ifeq ($(TOP_LEVEL),bfn_top_eco)
+# The own checks and the hand-off take the levels that TOP_LEVEL names:
+# bfn_top_fill, the filled top of release 1.2 that ships, with the filled
+# partition bfn_pfb_fill; bfn_top_eco, the TDO enable ECO of release 1.1;
+# or bfn_top, the 1.0.1 top. Both earlier tops go with bfn_pfb. The ECO and
+# the filled top have the patched sources (make eco-src) and SDC.
+TOP_LEVEL ?= bfn_top_fill
+ifeq ($(TOP_LEVEL),bfn_top_fill)
+TOP_CHECK_RESULTS = $(TOP_FILL_RESULTS)
+TOP_CHECK_VARIANT = $(TOP_FILL_VARIANT)
+TOP_CHECK_FLOW    = $(TOP_FILL_FLOW)
+TOP_CHECK_GDS     = $(TOP_FILL_RESULTS)/6_final_feol.gds
+TOP_CHECK_SRC     = $(ECO_SRC)
+TOP_CHECK_SDC     = flow/top/bfn_top.sdc eco/tdo_en.sdc
+TOP_RELEASE       = 1.2
+TOP_TAP_PORTS     = tms tdi tdo tdo_en
+PFB_LEVEL         = bfn_pfb_fill
+PFB_CHECK_RESULTS = $(PFB_FILL_RESULTS)
+PFB_CHECK_VIEWS   = $(PFB_FILL_VIEWS)
+PFB_CHECK_FLOW    = $(PFB_FILL_FLOW)
+else ifeq ($(TOP_LEVEL),bfn_top_eco)
 TOP_CHECK_RESULTS = $(ECO_RESULTS)
 TOP_CHECK_VARIANT = $(ECO_VARIANT)
 TOP_CHECK_FLOW    = $(ECO_FLOW)
+TOP_CHECK_GDS     = $(ECO_RESULTS)/6_final.gds
 TOP_CHECK_SRC     = $(ECO_SRC)
 TOP_CHECK_SDC     = flow/top/bfn_top.sdc eco/tdo_en.sdc
 TOP_RELEASE       = 1.1
@@ -355,18 +557,27 @@ else
 TOP_CHECK_RESULTS = $(TOP_RESULTS)
 TOP_CHECK_VARIANT = $(TOP_VARIANT)
 TOP_CHECK_FLOW    = $(TOP_FLOW)
+TOP_CHECK_GDS     = $(TOP_RESULTS)/6_final.gds
 TOP_CHECK_SRC     =
 TOP_CHECK_SDC     = flow/top/bfn_top.sdc
 TOP_RELEASE       =
 TOP_TAP_PORTS     = tms tdi tdo
 endif
+PFB_LEVEL         ?= bfn_pfb
+PFB_CHECK_RESULTS ?= $(PFB_RESULTS)
+PFB_CHECK_VIEWS   ?= $(PFB_VIEW_DIR)
+PFB_CHECK_FLOW    ?= $(PFB_FLOW)
+
+# Sign-off runs of each level, whose IR solutions the current-density
+# checks read
 TOP_SIGNOFF = build/signoff/$(TOP_LEVEL)
+PFB_SIGNOFF = build/signoff/$(PFB_LEVEL)
 
 # RTL and bench files that the ECO's patches change
 ECO_PATCHED = $(shell sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' eco/*.patch)
 
-.PHONY: sram-faults four-state em-pfb em-top tm2-top channels-top antenna-top antenna-pfb flat-timing fill-margin clock-arrival view-arcs column-path scan-sim \
-        netlist-sim
+.PHONY: sram-faults four-state em-pfb em-top tm2-top channels-top antenna-top antenna-pfb flat-timing fill-timing \
+        density-top clock-arrival view-arcs column-path scan-sim netlist-sim
 
 # Bench's bist and handshake runs on the RTL with the SRAM probes bound
 # into the kit models
@@ -374,21 +585,29 @@ sram-faults:
 	python3 scripts/sram_fault_sim.py --work $(CHECKS)/sram_faults --threads 2 \
 	  $(foreach file,$(if $(TOP_CHECK_SRC),$(filter rtl/% tb/bfn_tb.sv tb/sram_probes.sv,$(ECO_PATCHED))),--swap $(file)=$(TOP_CHECK_SRC)/$(file))
 
-# Flat timing reads each level's netlist and extraction from its sign-off run
+# Flat timing reads each level's netlist from its sign-off run. At the fill
+# levels it takes both extractions of fill-timing, so run that first.
+ifeq ($(TOP_LEVEL),bfn_top_fill)
+FLAT_SPEFS = FLAT_TOP_SPEF=$(FILL_TIMING)/$(TOP_LEVEL)/extraction/nofill_CORNER.spef \
+             FLAT_TOP_SPEF_FILL=$(FILL_TIMING)/$(TOP_LEVEL)/extraction/fill_CORNER.spef \
+             FLAT_PFB_SPEF=$(FILL_TIMING)/$(PFB_LEVEL)/extraction/nofill_CORNER.spef \
+             FLAT_PFB_SPEF_FILL=$(FILL_TIMING)/$(PFB_LEVEL)/extraction/fill_CORNER.spef
+else
+FLAT_SPEFS = FLAT_TOP_SPEF=$(TOP_SIGNOFF)/parasitics/CORNER.spef \
+             FLAT_PFB_SPEF=$(PFB_SIGNOFF)/parasitics/CORNER.spef
+endif
+
 flat-timing:
-	FLAT_TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v \
-	FLAT_TOP_SPEF=$(TOP_SIGNOFF)/parasitics/CORNER.spef \
-	FLAT_PFB_NETLIST=$(PFB_SIGNOFF)/layout/final.v \
-	FLAT_PFB_SPEF=$(PFB_SIGNOFF)/parasitics/CORNER.spef \
-	FLAT_SDC="$(TOP_CHECK_SDC)" FLAT_OUT=$(CHECKS)/flat_timing scripts/flat_timing.sh
+	FLAT_TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v FLAT_PFB_NETLIST=$(PFB_SIGNOFF)/layout/final.v \
+	$(FLAT_SPEFS) FLAT_SDC="$(TOP_CHECK_SDC)" FLAT_OUT=$(CHECKS)/flat_timing scripts/flat_timing.sh
 
 # Clock arrival at the registers of both levels and at the partitions'
 # clock pins, one session a level and corner, for chip integration
 CLOCK_ARRIVAL = $(CHECKS)/clock_arrival
 
 clock-arrival:
-	python3 scripts/clock_arrival.py --top-results $(TOP_CHECK_RESULTS) --pfb-results $(PFB_RESULTS) \
-	  --pfb-views $(PFB_VIEWS) --top-signoff $(TOP_SIGNOFF) --pfb-signoff $(PFB_SIGNOFF) \
+	python3 scripts/clock_arrival.py --top-results $(TOP_CHECK_RESULTS) --pfb-results $(PFB_CHECK_RESULTS) \
+	  --pfb-views $(PFB_CHECK_VIEWS) --top-signoff $(TOP_SIGNOFF) --pfb-signoff $(PFB_SIGNOFF) \
 	  --out $(CLOCK_ARRIVAL) --jobs 2 --threads 2
 
 # Each level's Liberty views against its own sign-off port slack
@@ -396,48 +615,54 @@ VIEW_ARCS = $(CHECKS)/view_arcs
 
 view-arcs:
 	status=0; \
-	python3 scripts/check_view_arcs.py --run $(PFB_SIGNOFF) --views $(PFB_VIEW_DIR) --cell bfn_pfb \
+	python3 scripts/check_view_arcs.py --run $(PFB_SIGNOFF) --views $(PFB_CHECK_VIEWS) --cell bfn_pfb \
 	  --ports 'col_data[0]' 'up_data[0]' --work $(VIEW_ARCS)/bfn_pfb || status=1; \
 	python3 scripts/check_view_arcs.py --run $(TOP_SIGNOFF) --views $(TOP_CHECK_RESULTS) --cell bfn_top \
 	  --ports 'col_data[0]' 'beam_data[0]' $(TOP_TAP_PORTS) --work $(VIEW_ARCS)/bfn_top || status=1; \
 	exit $$status
 
-# Worst slack of both levels with every net's capacitance raised as a
-# stand-in for the chip's metal fill
-FILL_CAP_SCALES = 1.00 1.03 1.05 1.10
-FILL_MARGIN     = $(CHECKS)/fill_margin.txt
+# Setup and hold with the metal fill tied to VSS on the late side of each
+# check and left out on the early side, in every mode at both corners of
+# both levels, and the uniform margin left on top of the fill
+FILL_TIMING = $(CHECKS)/fill_timing
 
-fill-margin:
-	$(PFB_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/fill_margin.tcl \
-	  FILL_CAP_SCALES="$(FILL_CAP_SCALES)" RUN_LOG_NAME_STEM=fill_margin > /dev/null
-	$(TOP_CHECK_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/fill_margin.tcl \
-	  FILL_CAP_SCALES="$(FILL_CAP_SCALES)" RUN_LOG_NAME_STEM=fill_margin > /dev/null
-	grep -h '^fill_margin:' $(PFB_WORK)/logs/ihp-sg13g2/bfn_pfb/$(PFB_VARIANT)/fill_margin.log \
-	  $(TOP_WORK)/logs/ihp-sg13g2/bfn_top/$(TOP_CHECK_VARIANT)/fill_margin.log > $(FILL_MARGIN)
-	cat $(FILL_MARGIN)
-	test $$(grep -c 'worst slack -\?[0-9.]* ns$$' $(FILL_MARGIN)) -eq $$(( 4 * $(words $(FILL_CAP_SCALES)) ))
-	echo "fill-margin: $$(wc -l < $(FILL_MARGIN)) figures in $(FILL_MARGIN)"
+fill-timing:
+	status=0; \
+	python3 scripts/fill_timing.py --config signoff/$(PFB_LEVEL).toml --run $(PFB_SIGNOFF) \
+	  --database $(PFB_CHECK_RESULTS)/6_final.odb --out $(FILL_TIMING)/$(PFB_LEVEL) || status=1; \
+	python3 scripts/fill_timing.py --config signoff/$(TOP_LEVEL).toml --run $(TOP_SIGNOFF) \
+	  --database $(TOP_CHECK_RESULTS)/6_final.odb --out $(FILL_TIMING)/$(TOP_LEVEL) || status=1; \
+	exit $$status
+
+# The kit's density deck on the top's GDS. Windows over the process
+# monitor's keep-out are reported and not judged, and the global figures
+# leave the keep-out out.
+density-top:
+	keepout=$$(FILL_IN_ODB=$(TOP_CHECK_RESULTS)/6_final.odb $(ODB_PYTHON) flow/fill/keepout.py | sed -n 's/^keepout //p'); \
+	test -n "$$keepout" && \
+	$(PYTHON_EXE) scripts/check_density.py --gds $(TOP_CHECK_GDS) --top bfn_top --keepout $$keepout \
+	  --out $(CHECKS)/density_top --threads 4 --timeout 10800
 
 column-path:
-	python3 scripts/column_path.py --top $(TOP_CHECK_RESULTS)/6_final.v --pfb $(PFB_RESULTS)/6_final.v
+	python3 scripts/column_path.py --top $(TOP_CHECK_RESULTS)/6_final.v --pfb $(PFB_CHECK_RESULTS)/6_final.v
 
 # Gate-level runs of the full hierarchy: every scan chain, and the bench's
 # BIST and TAP runs
 scan-sim:
 	python3 scripts/scan_shift_sim.py --top $(TOP_CHECK_RESULTS)/6_final.v \
-	  --partition $(PFB_RESULTS)/6_final.v --work $(CHECKS)/scan_sim
+	  --partition $(PFB_CHECK_RESULTS)/6_final.v --work $(CHECKS)/scan_sim
 
 netlist-sim:
 	python3 scripts/netlist_sim.py --top $(TOP_CHECK_RESULTS)/6_final.v \
-	  --partition $(PFB_RESULTS)/6_final.v --work $(CHECKS)/netlist_sim --threads 2 \
+	  --partition $(PFB_CHECK_RESULTS)/6_final.v --work $(CHECKS)/netlist_sim --threads 2 \
 	  $(if $(TOP_CHECK_SRC),--bench $(TOP_CHECK_SRC)/tb/bfn_tb.sv --probes $(TOP_CHECK_SRC)/tb/sram_probes.sv)
 
 four-state:
 	scripts/four_state_sim.sh --out $(CHECKS)/four_state $(if $(TOP_CHECK_SRC),--src $(TOP_CHECK_SRC))
 
 em-pfb:
-	python3 scripts/check_grid_em_signoff.py --config signoff/bfn_pfb.toml \
-	  --run $(PFB_SIGNOFF) --odb $(PFB_RESULTS)/6_final.odb
+	python3 scripts/check_grid_em_signoff.py --config signoff/$(PFB_LEVEL).toml \
+	  --run $(PFB_SIGNOFF) --odb $(PFB_CHECK_RESULTS)/6_final.odb
 
 em-top:
 	python3 scripts/check_grid_em_signoff.py --config signoff/$(TOP_LEVEL).toml \
@@ -453,11 +678,11 @@ channels-top:
 # joins. The top's GDS holds the partitions, so antenna-top covers both
 # levels. Each run takes about 35 minutes.
 antenna-top:
-	python3 scripts/check_antenna_strict.py --gds $(TOP_CHECK_RESULTS)/6_final.gds --top bfn_top \
+	python3 scripts/check_antenna_strict.py --gds $(TOP_CHECK_GDS) --top bfn_top \
 	  --out $(CHECKS)/antenna_top
 
 antenna-pfb:
-	python3 scripts/check_antenna_strict.py --gds $(PFB_VIEW_DIR)/bfn_pfb.gds --top bfn_pfb \
+	python3 scripts/check_antenna_strict.py --gds $(PFB_CHECK_VIEWS)/bfn_pfb.gds --top bfn_pfb \
 	  --out $(CHECKS)/antenna_pfb
 
 # ============================================================================
@@ -500,15 +725,19 @@ grid-report:
 	  --top-config signoff/$(TOP_LEVEL).toml --out $(GRID_REPORT)
 
 # Views of both levels from the databases that make signoff built, with a
-# manifest. Nothing here is committed.
+# manifest. At the fill levels the SPEF files are fill-timing's extraction
+# with the fill tied to VSS. Nothing here is committed.
 HANDOFF = build/handoff
 
 .PHONY: handoff
 handoff:
 	rm -rf $(HANDOFF)
-	python3 scripts/handoff.py --pfb-results $(PFB_RESULTS) --top-results $(TOP_CHECK_RESULTS) \
-	  --pfb-views $(PFB_VIEW_DIR) --pfb-signoff $(PFB_SIGNOFF) --top-signoff $(TOP_SIGNOFF) \
-	  --top-level $(TOP_LEVEL) $(if $(TOP_RELEASE),--release $(TOP_RELEASE)) --top-sdc $(TOP_CHECK_SDC) \
+	python3 scripts/handoff.py --pfb-results $(PFB_CHECK_RESULTS) --top-results $(TOP_CHECK_RESULTS) \
+	  --pfb-views $(PFB_CHECK_VIEWS) --pfb-signoff $(PFB_SIGNOFF) --top-signoff $(TOP_SIGNOFF) \
+	  --top-level $(TOP_LEVEL) --pfb-level $(PFB_LEVEL) --gds-name $(notdir $(TOP_CHECK_GDS)) \
+	  $(if $(filter bfn_top_fill,$(TOP_LEVEL)),--pfb-spef $(FILL_TIMING)/$(PFB_LEVEL)/extraction/fill_CORNER.spef \
+	  --top-spef $(FILL_TIMING)/$(TOP_LEVEL)/extraction/fill_CORNER.spef) \
+	  $(if $(TOP_RELEASE),--release $(TOP_RELEASE)) --top-sdc $(TOP_CHECK_SDC) \
 	  --commit-file $(CHECKS)/signoff.commit \
 	  --netlist-sim $(CHECKS)/netlist_sim --grid-report $(GRID_REPORT) --out $(HANDOFF) --threads 2
 
@@ -542,7 +771,9 @@ ci-cases:
 	python3 tests/gen_cases.py --out $(CI_DIR)/cases
 	diff -r -q -x README.rst tests/cases $(CI_DIR)/cases
 
-# Two chains of about equal length, each at 4 threads beside the flow's 8
+# Two chains of about equal length, each at 4 threads beside the flow's 8.
+# The fill levels list the same design files as bfn_pfb and bfn_top_eco, so
+# their bench and mutants are those runs.
 ci-function: ci-function-top ci-function-pfb-eco
 
 ci-function-top:
@@ -557,6 +788,8 @@ ci-function-pfb-eco:
 	  --out build/signoff/ci_pfb_function
 	signoff run signoff/bfn_top_eco.toml --only lock,design,bench,mutants -j 4 \
 	  --out build/signoff/ci_eco_function
+	signoff run signoff/bfn_pfb_fill.toml --only lock,design --out build/signoff/ci_pfb_fill_function
+	signoff run signoff/bfn_top_fill.toml --only lock,design --out build/signoff/ci_top_fill_function
 
 # Partition through global and detailed placement, its checks, views of the
 # placed partition for the top's synthesis, and both levels' early runs
@@ -565,6 +798,8 @@ ci-flow:
 	$(MAKE) NUM_CORES=$(CI_CORES) check-placed-pfb check-floorplan-pfb
 	signoff run signoff/bfn_pfb.toml --early $(PFB_RESULTS)/3_place.odb \
 	  --out build/signoff/ci_pfb_early
+	signoff run signoff/bfn_pfb_fill.toml --early $(PFB_RESULTS)/3_place.odb \
+	  --out build/signoff/ci_pfb_fill_early
 	$(MAKE) NUM_CORES=$(CI_CORES) PFB_VIEW_SOURCE=3_place views-pfb
 	$(MAKE) NUM_CORES=$(CI_CORES) synth-top
 	signoff run signoff/bfn_top.toml --early $(TOP_RESULTS)/1_2_yosys.v \
@@ -572,3 +807,5 @@ ci-flow:
 	$(MAKE) NUM_CORES=$(CI_CORES) synth-eco
 	signoff run signoff/bfn_top_eco.toml --early $(ECO_RESULTS)/1_2_yosys.v \
 	  -D pfb_views=$(PFB_VIEWS) --out build/signoff/ci_eco_early
+	signoff run signoff/bfn_top_fill.toml --early $(ECO_RESULTS)/1_2_yosys.v \
+	  -D pfb_views=$(PFB_VIEWS) --out build/signoff/ci_top_fill_early

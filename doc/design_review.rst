@@ -148,3 +148,76 @@ Test names are runs of the top-level testbench (``+test=NAME``).
        straps through its own Metal5 connection, and the floorplan check
        counts the contacted bars.
      - partition power grid and the floorplan check
+
+2 Release 1.2
+=============
+
+The plan of release 1.2 (fill, density and spare cells, specification
+section 11) was reviewed in the same way. Its findings are given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R10
+     - Filler cells carry Metal1 only in their rails and take 44% of the
+       partition's row sites, so the rows read about 30% Metal1 and 32%
+       Activ against the 35% minimum. The flow's 2 x 5 um fill at 1.0 um
+       from other metal never fits between rails 3.34 um apart, and the
+       technology LEF has no Activ or GatPoly.
+     - high
+     - The density is measured first. Free row sites take decap cells
+       where no routed Metal1 conflicts, Activ and GatPoly fill is drawn
+       in the GDS top cell outside every cell instance, and metal fill
+       follows the kit's rules, not the flow's defaults.
+     - fill_measure_1 (the deck on the 1.1 GDS); sign-off's drc with
+       density at ``bfn_pfb_fill``
+   * - R11
+     - The deck's last row and column of 800 x 800 um windows put three
+       windows wholly in the empty keep-out, at 0% on every layer, so the
+       window rules fail at the top alone, and a pending row keyed by rule
+       would hide real misses elsewhere.
+     - high
+     - Sign-off's drc at ``bfn_top_fill`` runs without the density rules,
+       and the project's density check runs the deck on the same GDS,
+       fails on any marker in a window clear of the keep-out and takes the
+       global figures over the die less the keep-out.
+     - ``make density-top``, seen to fail on a copy with a low window
+       outside the keep-out
+   * - R12
+     - The plan repaired timing before the fill, and nothing timed the
+       layout after it. Fill must supply three quarters of Metal2 to
+       Metal4, mostly at small clearance, while setup already failed at 5%
+       more capacitance.
+     - medium-high
+     - Fill, extraction and timing form a loop: quiet nets (clock nets and
+       nets within 0.3 ns of failing setup) keep fill at a distance, and a
+       miss is repaired at its cause before the fill is drawn again. Only
+       the last pass is signed off.
+     - the fill levels' run records, slack before and after fill
+   * - R13
+     - Grounding all fill also slows the capture clock, which credits
+       setup on paths into the hub, and slows data wires, which hides
+       hold loss where the partition's flat hold is +0.004 ns.
+     - medium
+     - Each check takes its worse case from extractions with and without
+       the grounded fill, merged net by net (setup: data and launch clock
+       with fill, capture clock without; hold the reverse).
+     - ``make fill-timing`` in every mode and corner at both levels, and
+       ``make flat-timing`` with the fill
+   * - R14
+     - The top's TopMetal2 straps of 24 um a net at a 60 um pitch cover
+       80% of the strapped area, so TopMetal2 is at or over its 70%
+       maximum before any fill.
+     - high
+     - The straps are narrowed to 16 um on the frozen database at
+       ``bfn_top_fill``, with IR drop and current density at 1.25 times
+       peak judged again. The 5 um TM2.bR gap only widens.
+     - fill_measure_1 (70.04% on the 1.1 top); ``make density-top``,
+       sign-off's ir, ``make grid-report`` and ``make em-top``

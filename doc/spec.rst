@@ -672,3 +672,115 @@ outline follows the real area at 3:2 and 53%, which sets the top's die
 size (top floorplan notes, section 1). The top is half again its plan. The
 twiddle unit is its largest part (about 7,400 cells in a unit synthesis),
 and the lane FIFOs hold 432 storage flops.
+
+11 Base layers for tapeout
+==========================
+
+Release 1.2 makes the base layers final for the chip's tapeout. It
+changes no function. Two levels start from frozen databases and ship:
+``bfn_pfb_fill`` from the final database of the 1.0.1 partition, and
+``bfn_top_fill`` from that of ``bfn_top_eco``, with ``bfn_pfb_fill`` as its
+four partitions. ``bfn_pfb``, ``bfn_top`` and ``bfn_top_eco`` are still
+built and signed off as their starts. The steps of each fill level are
+given in the following table, in their order.
+
+================  ==========================================================
+Step              Content
+================  ==========================================================
+straps (top)      TopMetal2 straps narrowed from 24 um to 16 um on their
+                  centre lines, TopVia2 arrays rebuilt to fit
+spare cells       groups of spare cells on free row sites (section 11.1)
+decaps            every free row site filled with ``sg13g2_decap_8`` or
+                  ``sg13g2_decap_4`` where no routed Metal1 lies within
+                  0.3 um of the decap's own Metal1, else with filler cells
+metal fill        Metal1 to Metal5 and TopMetal1 in the database, 0.42 um
+                  from other metal and farther from quiet nets (11.3)
+front-end fill    Activ and GatPoly in the GDS top cell, outside every cell
+                  instance, because the technology LEF has neither layer
+================  ==========================================================
+
+11.1 Spare cells
+----------------
+
+The spares serve metal-only changes of the kind that release 1.1 made: a
+register with its decode and buffers (``tdo_en``: a flop, an OR gate and
+two buffers), a polarity or enable fix, a select in a data path, a sign
+or parity fix, and a buffer for slew or hold. One group holds two such
+register changes and is given in the following table.
+
+==================  =====  ==============================================
+Cell                Count  Use
+==================  =====  ==============================================
+``sg13g2_dfrbpq_1``  2     register, no scan, so no chain changes
+``sg13g2_nand2_1``   4     decode, gating
+``sg13g2_nor2_1``    4     decode, gating
+``sg13g2_inv_1``     4     polarity
+``sg13g2_mux2_1``    2     select, bypass
+``sg13g2_xor2_1``    2     sign, parity, compare
+``sg13g2_buf_2``     2     slew, hold, repeater
+``sg13g2_tielo``     5     input ties, at most eight pins each
+==================  =====  ==============================================
+
+Every input, clock and reset pin of a spare is tied low through the
+group's tie cells, so the flops are held in reset with no clock, and the
+outputs are open. The spares are kept from later repair (dont_touch), are
+on no clock tree and in no scan chain. A level gets 1% of its own cells
+in whole groups (partitions and SRAMs count once, physical cells not):
+26 groups at the partition (52,538 cells, 650 cells added with ties) and
+14 at the top (28,515 cells, 350 cells added). The group centres share
+the row area evenly (Lloyd iterations on a 20 um grid over the rows), and
+each cell takes the free sites nearest its centre. Names are
+``spare_NN_KIND_I`` and ``spare_NN_tie_I``, and the tie nets
+``spare_NN_low_I``.
+
+11.2 Density rules
+------------------
+
+The kit's density deck sets the rules in the following table, as global
+densities over the chip and as the coverage of every 800 x 800 um window
+(stepped by 400 um, with a last row and column at the chip's edges).
+
+==========================  ==========  ==========
+Layer                       Global      Window
+==========================  ==========  ==========
+Activ                       35% to 55%  25% to 65%
+GatPoly                     15% min
+Metal1 to Metal5            35% to 60%  25% to 75%
+TopMetal1, TopMetal2        25% to 70%
+==========================  ==========  ==========
+
+The partition is judged by the deck in sign-off's drc. Its TopMetal2 is
+the top's grid, so TM2.c cannot hold at the partition alone (pending).
+At the top, three windows lie wholly in the empty keep-out and read 0% on
+every layer. The top is therefore judged by the project's density check
+(scripts/check_density.py), which runs the same deck on the top's final
+GDS, fails on any marker in a window clear of the keep-out, judges the
+global figures over the die less the keep-out, and lists the windows over
+the keep-out with their figures. The keep-out's windows are the chip's
+to meet, with its process monitor in place.
+
+11.3 Fill and timing
+--------------------
+
+Metal fill is drawn from a stream of the level's database (metal fill
+generator, flow/fill/metal_fill_gds.py) as rectangles of 1 to 5 um (5 to
+10 um on TopMetal1), 0.6 um apart (3 um), at the kit's minimum of
+0.42 um from other metal (3 um), and thinned per 100 um tile to 50% (60%
+on Metal2 and Metal3). It is then written into the database, so that it
+reaches both the GDS and the fill timing check. Quiet nets keep a wider
+distance: clock nets 1.0 um and nets on paths within 0.3 ns of failing
+setup at the slow corner 2.0 um on their own layer, and both 0.5 um on
+the layers above and below. The top draws no fill over a partition, in
+the keep-out or in an SRAM's obstruction, and no TopMetal2 fill, because
+its straps give that layer its density.
+
+Sign-off's extraction leaves fill out. Timing with fill is therefore
+judged by the project's fill timing check (scripts/fill_timing.py), on
+two extractions of the final database: one with every fill shape tied to
+VSS and one without fill. Each check takes the late side from the first
+and the early side from the second (setup: data and launch clock with
+fill, capture clock without; hold the reverse), in every mode at the slow
+and fast corners, at both levels and flat across the hierarchy. Setup and
+hold must be met. The check also gives the uniform margin on top of the
+fill, the capacitance scale of the fill extraction at which setup first
+fails.

@@ -286,3 +286,51 @@ fill-margin target         the top's final database missing                the t
 The stock abstract passed pin access in the scratch design, since its
 obstructions end at the die edge where the pins lie, so the pin access
 run was seen to fail only on the widened copy.
+
+10 Checks of release 1.2
+========================
+
+The own checks of the fill levels were run on broken inputs as given in
+the following table. The density check ran on copies of the 1.1 top's GDS
+and on a synthetic chip of 2,400 x 1,800 um with 10 um stripes at 20 um
+pitch (50%) on every density layer and nothing in its north-east third.
+The fill timing check ran on the partition with fill at 0.42 um
+(fill_measure_1), in func mode at the slow corner, on its own saved
+extractions (``--reuse``).
+
+==========================  ==============================================  ==============================================================
+Check                       Broken input                                    Result
+==========================  ==============================================  ==============================================================
+check_density.py            the 1.1 top with one Metal1 slit box (8/24)      ``FAIL M1Fil.h (0.000, 0.000) - (800.000, 800.000) 20.210%
+                            over (0, 0) to (400, 400) um, clear of the      against min 25.00%`` and ``FAIL density of bfn_top: 295
+                            keep-out                                        failing markers, 7 global rules failing outside the
+                                                                            keep-out``, exit 1 (the unchanged GDS reads 25.208% there)
+check_density.py            synthetic chip, empty north-east third given    ``PASS density of synth: 12 markers, none judged failing``,
+                            as the keep-out                                 global 50.000% on the chip less the keep-out
+check_density.py            the same with (0, 0) to (800, 800) um empty     ``FAIL density of synth: 18 failing markers``, exit 1
+check_density.py            a wrong top cell, a missing GDS, a time-out     FAIL with the reason, exit 1
+                            of 5 s, and reports edited to hold an unknown
+                            line, an unknown rule, a cut-off file or a
+                            marker without shape
+fill_timing.py              the fill extraction's capacitance scaled by     setup -0.0365 ns, ``FAIL bfn_pfb fill timing: 0 problems, 1
+                            1.04 (C_UNIT 1.1648)                            negative checks with fill, margin x1.00``, exit 1
+fill_timing.py              the fill SPEF cut off at 28 MB                  ``[ERROR STA-1670] ... syntax error``, ``FAIL ... 3
+                                                                            problems``, exit 1
+fill_timing.py              the no-fill SPEF removed                        both sessions ``missing ...nofill_slow_1p08V_125C.spef``,
+                                                                            FAIL, exit 1
+fill_timing.py              a session killed (SIGSEGV, then SIGKILL)        ``exit -9``, two unparsed lines, FAIL, exit 1
+fill_timing.py              ``--timeout 15``                                both sessions ``timed out after 15 s``, FAIL, exit 1
+flat_timing.sh              FLAT_PFB_SPEF_FILL naming a missing file        ``FAIL flat timing with fill: 1 of 1 sessions failed``,
+                                                                            exit 1
+==========================  ==============================================  ==============================================================
+
+The fill timing check's rule was first tried on a small design (a launch
+flop, two inverters and a capture flop behind a shared clock buffer) with
+two SPEF files of 4 fF and 12 fF a node. With ``read_spef -min`` of the
+small one and ``-max`` of the large one, setup took the launch clock and
+the data from the large file and the capture clock from the small one,
+and hold the reverse, with the shared buffer's difference removed as
+clock reconvergence pessimism. Flat timing reads the two extractions into
+two named parasitic sets, because unnamed ``-min`` and ``-max`` reads with
+``-path`` replace one another and left 8 drivers of the top without
+parasitics.

@@ -5,7 +5,9 @@
 
 # One sta session of scripts/flat_timing.tcl per level, standard-cell
 # revision, corner and mode. The netlists, SPEF files and FLAT_DEVELOP pass
-# through the environment.
+# through the environment, and so do the extractions with metal fill
+# (FLAT_TOP_SPEF_FILL, FLAT_PFB_SPEF_FILL), which the sessions read for
+# late delays only.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -17,6 +19,10 @@ modes=${FLAT_MODES:-"func mbist shift"}
 out=${FLAT_OUT:-build/flat_timing}
 limit=${FLAT_TIMEOUT:-3600}
 jobs=${FLAT_JOBS:-4}
+label="flat timing"
+if [ -n "${FLAT_TOP_SPEF_FILL:-}${FLAT_PFB_SPEF_FILL:-}" ]; then
+    label="flat timing with fill"
+fi
 
 if ! command -v sta > /dev/null; then
     echo "flat_timing: no sta on the path"
@@ -97,7 +103,7 @@ for level in $levels; do
 done
 worst=$(printf '%s\n' "${verdicts[@]}" | worst_of)
 if [ $failed -ne 0 ]; then
-    echo "FAIL flat timing: $failed of ${#verdicts[@]} sessions failed, $worst"
+    echo "FAIL $label: $failed of ${#verdicts[@]} sessions failed, $worst"
     exit 1
 fi
-echo "PASS flat timing: ${#verdicts[@]} sessions, $worst"
+echo "PASS $label: ${#verdicts[@]} sessions, $worst"

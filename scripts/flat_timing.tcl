@@ -11,7 +11,10 @@
 # FLAT_PFB_SPEF, FLAT_SDC and FLAT_PFB_SDC name the inputs, and FLAT_REPORT
 # the full report. FLAT_SDC may list several files, which are read in
 # order. FLAT_DEVELOP=1 lets the top run without its SPEF, and such a run
-# never passes.
+# never passes. FLAT_TOP_SPEF_FILL and FLAT_PFB_SPEF_FILL name extractions
+# of the same layouts with their metal fill tied to VSS. With either given,
+# late delays read the fill and early delays do not, and a level without a
+# fill extraction reads its own SPEF on both sides.
 
 # Run one corner a session. With several corners loaded, the derived clock
 # latencies of one corner leak into the port budgets of the other.
@@ -38,6 +41,8 @@ set top_netlist [setting FLAT_TOP_NETLIST $top_results/6_final.v]
 set top_spef    [setting FLAT_TOP_SPEF    $top_results/6_final.spef]
 set pfb_netlist [setting FLAT_PFB_NETLIST $pfb_results/6_final.v]
 set pfb_spef    [setting FLAT_PFB_SPEF    $pfb_results/6_final.spef]
+set top_fill    [setting FLAT_TOP_SPEF_FILL ""]
+set pfb_fill    [setting FLAT_PFB_SPEF_FILL ""]
 set report_file [setting FLAT_REPORT      build/flat_timing/${corner}_${mode}.rpt]
 set develop     [expr {[setting FLAT_DEVELOP 0] eq "1"}]
 set sdc_files   [setting FLAT_SDC flow/top/bfn_top.sdc]
@@ -48,6 +53,9 @@ set session     "$level $revision $corner $mode"
 set spef_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
 set top_spef    [string map [list CORNER $spef_corner] $top_spef]
 set pfb_spef    [string map [list CORNER $spef_corner] $pfb_spef]
+set top_fill    [string map [list CORNER $spef_corner] $top_fill]
+set pfb_fill    [string map [list CORNER $spef_corner] $pfb_fill]
+set fill        [expr {$top_fill ne "" || $pfb_fill ne ""}]
 
 set partitions {u_pfb0 u_pfb1 u_pfb2 u_pfb3}
 set srams {
@@ -153,6 +161,12 @@ if {$level eq "top"} {
 } else {
   set inputs [concat $liberties [list $pfb_netlist $pfb_spef $pfb_sdc]]
 }
+if {$pfb_fill ne ""} {
+  lappend inputs $pfb_fill
+}
+if {$top_fill ne "" && $level eq "top"} {
+  lappend inputs $top_fill
+}
 foreach file $inputs {
   if {![file readable $file]} {
     stop "missing $file"
@@ -194,56 +208,80 @@ foreach partition $partitions {
 # Parasitics
 # ----------------------------------------------------------------------------
 
+# With fill, every file goes into one of two named sets, which a scene
+# then takes for its early and late side. A read_spef -min or -max without
+# a name would start that side afresh with each file, so the partitions
+# would drop the top's nets.
+proc read_parasitics {file fill_file args} {
+  if {!$::fill} {
+    return [read_spef {*}$args $file]
+  }
+  if {$fill_file eq ""} {
+    set fill_file $file
+  }
+  return [expr {[read_spef -name nofill {*}$args $file]
+                && [read_spef -name fill {*}$args $fill_file]}]
+}
+
 if {$level eq "partition"} {
-  if {![read_spef $pfb_spef]} {
+  if {![read_parasitics $pfb_spef $pfb_fill]} {
     stop "cannot read $pfb_spef"
   }
 } elseif {$develop && ![file readable $top_spef]} {
   puts "flat_timing: development run, the top's nets have no parasitics"
-} elseif {![read_spef $top_spef]} {
+} elseif {![read_parasitics $top_spef $top_fill]} {
   stop "cannot read $top_spef"
 }
 foreach partition $partitions {
-  if {![read_spef -path $partition $pfb_spef]} {
+  if {![read_parasitics $pfb_spef $pfb_fill -path $partition]} {
     stop "cannot read $pfb_spef for $partition"
   }
 }
-
-# Drivers without parasitics, by level. The clock tree's dummy loads drive
-# no net and are listed too, so a driver counts only with a net.
-sta::redirect_string_begin
-report_parasitic_annotation -report_unannotated
-set annotation [sta::redirect_string_end]
-set unannotated [dict create top 0 partition 0]
-set partial     0
-set section     ""
-set listed      0
-foreach line [split $annotation "\n"] {
-  if {[regexp {^Found (\d+) (partially )?unannotated} $line -> count partly]} {
-    set section [expr {$partly eq "" ? "none" : "partial"}]
-    if {$section eq "partial"} {
-      set partial $count
-    }
-    continue
-  }
-  if {$section ne "none" || ![regexp {^ (\S.*)$} $line -> name]} continue
-  set pin [sta::find_pin $name]
-  if {$pin ne "NULL" && ![$pin is_top_level_port] && [$pin net] eq "NULL"} continue
-  # Unread SRAM outputs (the corner turns' port A data) drive nets with no
-  # load, which have no wire to extract
-  if {$pin ne "NULL" && ![$pin is_top_level_port]
-      && [llength [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction==input"]] == 0
-      && [llength [get_ports -quiet -of_objects [get_nets -of_objects [get_pins $name]]]] == 0} continue
-  dict incr unannotated [expr {$level eq "partition" || [string match u_pfb?/* $name] ? "partition" : "top"}]
-  if {[incr listed] <= 10} {
-    puts "flat_timing: no parasitics at $name"
-  }
+if {$fill} {
+  define_scene $corner -mode [sta::cmd_mode_name] -liberty $liberties \
+    -spef_min nofill -spef_max fill
+  puts "flat_timing: late delays with fill from [join [concat $top_fill $pfb_fill] {, }]"
 }
-puts "flat_timing: drivers without parasitics: top [dict get $unannotated top],\
-  partitions [dict get $unannotated partition]; partly annotated $partial"
-dict for {side count} $unannotated {
-  if {$count && !($develop && $side eq "top")} {
-    fail "$count drivers of the $side without parasitics"
+
+# Drivers without parasitics, by level, in each set that was read. The
+# clock tree's dummy loads drive no net and are listed too, so a driver
+# counts only with a net.
+foreach spef_name [expr {$fill ? {nofill fill} : {{}}}] {
+  set label [expr {$spef_name eq "" ? "" : " ($spef_name)"}]
+  sta::redirect_string_begin
+  report_parasitic_annotation {*}[expr {$spef_name eq "" ? {} : [list -name $spef_name]}] -report_unannotated
+  set annotation [sta::redirect_string_end]
+  set unannotated [dict create top 0 partition 0]
+  set partial     0
+  set section     ""
+  set listed      0
+  foreach line [split $annotation "\n"] {
+    if {[regexp {^Found (\d+) (partially )?unannotated} $line -> count partly]} {
+      set section [expr {$partly eq "" ? "none" : "partial"}]
+      if {$section eq "partial"} {
+        set partial $count
+      }
+      continue
+    }
+    if {$section ne "none" || ![regexp {^ (\S.*)$} $line -> name]} continue
+    set pin [sta::find_pin $name]
+    if {$pin ne "NULL" && ![$pin is_top_level_port] && [$pin net] eq "NULL"} continue
+    # Unread SRAM outputs (the corner turns' port A data) drive nets with no
+    # load, which have no wire to extract
+    if {$pin ne "NULL" && ![$pin is_top_level_port]
+        && [llength [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction==input"]] == 0
+        && [llength [get_ports -quiet -of_objects [get_nets -of_objects [get_pins $name]]]] == 0} continue
+    dict incr unannotated [expr {$level eq "partition" || [string match u_pfb?/* $name] ? "partition" : "top"}]
+    if {[incr listed] <= 10} {
+      puts "flat_timing: no parasitics$label at $name"
+    }
+  }
+  puts "flat_timing: drivers without parasitics$label: top [dict get $unannotated top],\
+    partitions [dict get $unannotated partition]; partly annotated $partial"
+  dict for {side count} $unannotated {
+    if {$count && !($develop && $side eq "top")} {
+      fail "$count drivers of the $side without parasitics$label"
+    }
   }
 }
 

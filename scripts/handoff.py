@@ -98,7 +98,7 @@ def plan(args, pfb_run, top_run):
         View("bfn_pfb.gds", pfb_views / "bfn_pfb.gds", [pfb_odb], f"views-pfb {pfb_views}"),
         View("bfn_pfb.lef", pfb_views / "bfn_pfb.lef", [pfb_odb], f"views-pfb {pfb_views}"),
         View("bfn_pfb.v", pfb_results / "6_final.v", [pfb_odb], pfb_flow),
-        View("bfn_top.gds", top_results / "6_final.gds", [top_odb], top_flow),
+        View("bfn_top.gds", top_results / args.gds_name, [top_odb], top_flow),
         View("bfn_top.lef", top_results / "bfn_top.lef", [top_odb], f"views-top {top_results}"),
         View("bfn_top.v", top_results / "6_final.v", [top_odb], top_flow),
     ]
@@ -107,11 +107,14 @@ def plan(args, pfb_run, top_run):
                           f"views-pfb {pfb_views}"))
         views.append(View(f"bfn_top_{corner}.lib", top_results / f"bfn_top_{corner}.lib", [top_odb],
                           f"views-top {top_results}"))
+    # Sign-off's own extraction, or one given as a template with CORNER
+    pfb_spef = args.pfb_spef or f"{args.pfb_signoff}/parasitics/CORNER.spef"
+    top_spef = args.top_spef or f"{args.top_signoff}/parasitics/CORNER.spef"
     for short, corner in SPEF_CORNERS.items():
-        views.append(View(f"bfn_pfb_{short}.spef", pathlib.Path(args.pfb_signoff) / "parasitics" / f"{corner}.spef",
-                          [pfb_odb], pfb_run))
-        views.append(View(f"bfn_top_{short}.spef", pathlib.Path(args.top_signoff) / "parasitics" / f"{corner}.spef",
-                          [top_odb], top_run))
+        views.append(View(f"bfn_pfb_{short}.spef", pathlib.Path(pfb_spef.replace("CORNER", corner)),
+                          [pfb_odb], pfb_run if not args.pfb_spef else f"extraction {pfb_spef}"))
+        views.append(View(f"bfn_top_{short}.spef", pathlib.Path(top_spef.replace("CORNER", corner)),
+                          [top_odb], top_run if not args.top_spef else f"extraction {top_spef}"))
 
     # The grid report must postdate both IR solutions
     solutions = [pathlib.Path(folder) / "ir" / f"{net}.current.csv"
@@ -130,7 +133,7 @@ def plan(args, pfb_run, top_run):
 # Checks before copying
 # ============================================================================
 
-def check(args, views, inputs, top_name):
+def check(args, views, inputs, pfb_name, top_name):
     problems = []
     for view in views:
         if not view.source.is_file():
@@ -150,9 +153,11 @@ def check(args, views, inputs, top_name):
         if view.is_file() and top_odb.is_file() and top_odb.stat().st_mtime < view.stat().st_mtime:
             problems.append(f"stale bfn_top: {top_odb} is older than the partition view {view}")
 
-    # Level named in the manifest
+    # Levels named in the manifest
     if inputs["top"] and top_name != args.top_level:
         problems.append(f"{args.top_signoff} is the sign-off run of {top_name}, not {args.top_level}")
+    if inputs["pfb"] and pfb_name != args.pfb_level:
+        problems.append(f"{args.pfb_signoff} is the sign-off run of {pfb_name}, not {args.pfb_level}")
 
     ready = pathlib.Path(args.pfb_views) / "READY"
     if not ready.is_file() or "from 6_final" not in ready.read_text():
@@ -169,8 +174,8 @@ def check(args, views, inputs, top_name):
     # Each sign-off run must have read the databases and views handed off
     pfb_results, top_results = pathlib.Path(args.pfb_results), pathlib.Path(args.top_results)
     judged = {
-        "pfb": [pfb_results / "6_final.odb", pfb_results / "6_final.gds", pathlib.Path(args.pfb_views) / "bfn_pfb.gds"],
-        "top": [top_results / "6_final.odb", top_results / "6_final.gds"]
+        "pfb": [pfb_results / "6_final.odb", pfb_results / args.gds_name, pathlib.Path(args.pfb_views) / "bfn_pfb.gds"],
+        "top": [top_results / "6_final.odb", top_results / args.gds_name]
                + [pathlib.Path(args.pfb_views) / name for name in
                   ("bfn_pfb.lef", "bfn_pfb_slow.lib", "bfn_pfb_typ.lib", "bfn_pfb_fast.lib")],
     }
@@ -332,16 +337,20 @@ def main():
     parser.add_argument("--top-sdc", nargs="+", default=[SDC_SOURCES["bfn_top"]],
                         help="SDC files of the top, read in this order")
     parser.add_argument("--top-level", default="bfn_top", help="level of the top as its sign-off run names it")
+    parser.add_argument("--pfb-level", default="bfn_pfb", help="level of the partition as its sign-off run names it")
+    parser.add_argument("--gds-name", default="6_final.gds", help="GDS that each level's sign-off judged, in its results")
+    parser.add_argument("--pfb-spef", help="partition SPEF with CORNER in its path, else sign-off's")
+    parser.add_argument("--top-spef", help="top SPEF with CORNER in its path, else sign-off's")
     parser.add_argument("--release", help="release named in the manifest")
     parser.add_argument("--commit-file", default="build/checks/signoff.commit",
                         help="commit noted by make signoff")
     args = parser.parse_args()
     args.sdc = {"bfn_pfb": [SDC_SOURCES["bfn_pfb"]], "bfn_top": args.top_sdc}
 
-    pfb_verdict, pfb_inputs, _, pfb_run = signoff_run(args.pfb_signoff)
+    pfb_verdict, pfb_inputs, pfb_name, pfb_run = signoff_run(args.pfb_signoff)
     top_verdict, top_inputs, top_name, top_run = signoff_run(args.top_signoff)
     views = plan(args, pfb_run, top_run)
-    problems = check(args, views, {"pfb": pfb_inputs, "top": top_inputs}, top_name)
+    problems = check(args, views, {"pfb": pfb_inputs, "top": top_inputs}, pfb_name, top_name)
     if problems:
         count = f"{len(problems)} problem" + ("s" if len(problems) > 1 else "")
         fail(f"{count}, nothing written:\n  " + "\n  ".join(problems))
@@ -369,7 +378,7 @@ def main():
     with open(out / "MANIFEST.tsv", "w") as stream:
         release = f"; release {args.release}" if args.release else ""
         stream.write(f"# Written by scripts/handoff.py at {datetime.datetime.now(datetime.timezone.utc):%Y-%m-%d %H:%M UTC}"
-                     f", commit {revision}; sign-off verdicts bfn_pfb {pfb_verdict}, {args.top_level} {top_verdict}"
+                     f", commit {revision}; sign-off verdicts {args.pfb_level} {pfb_verdict}, {args.top_level} {top_verdict}"
                      f"{release}\n")
         stream.write("file\tbytes\tsha256\tproducing run\tsource\tcommit\n")
         for name, run, source in sorted(rows):

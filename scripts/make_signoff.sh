@@ -5,7 +5,7 @@
 
 # Called by make signoff. Every step runs, its exit status goes to
 # build/checks/signoff.status, and the script fails at the end if any step
-# failed. Steps that need only the partition run beside the top's build.
+# failed. Independent levels are built and signed off side by side.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -14,8 +14,9 @@ checks=build/checks
 status=$checks/signoff.status
 
 # SIGNOFF_RECORD names the levels whose sign-off writes runs/signoff.csv
-# (--record): bfn_pfb, bfn_top, bfn_top_eco, or 1 for all three. A level not
-# named is checked against the figures already recorded.
+# (--record): bfn_pfb, bfn_top, bfn_top_eco, bfn_pfb_fill, bfn_top_fill, or
+# 1 for all five. A level not named is checked against the figures already
+# recorded.
 recording() {
     case " ${SIGNOFF_RECORD:-} " in
         *" 1 "* | *" $1 "*) echo --record ;;
@@ -39,57 +40,79 @@ step() {
     return $result
 }
 
-# The top's own checks run on the ECO of release 1.1, the layout that
-# ships, and on its patched RTL and bench
-eco=TOP_LEVEL=bfn_top_eco
+# The own checks run on the fill levels of release 1.2, which ship: the
+# filled partition and the filled top with the ECO's patched RTL and bench
 step eco-src make --no-print-directory eco-src
 
 # ----------------------------------------------------------------------------
-# Partition
+# Partition and its fill level
 # ----------------------------------------------------------------------------
 
 step build-pfb make --no-print-directory build-pfb
 
+# The 1.0.1 partition is signed off as the start of the fill level. The
+# fill level's views feed the filled top.
 partition_side() {
-    step signoff-pfb signoff run signoff/bfn_pfb.toml -j 4 $(recording bfn_pfb) --out build/signoff/bfn_pfb
+    step signoff-pfb signoff run signoff/bfn_pfb.toml -j 3 $(recording bfn_pfb) --out build/signoff/bfn_pfb
+}
+partition_fill() {
+    step build-pfb-fill make --no-print-directory SIGNOFF_CORES=4 build-pfb-fill || return
+    step signoff-pfb-fill signoff run signoff/bfn_pfb_fill.toml -j 3 $(recording bfn_pfb_fill) \
+        --out build/signoff/bfn_pfb_fill
     step em-pfb make --no-print-directory em-pfb
+    step antenna-pfb make --no-print-directory antenna-pfb
 }
 partition_checks() {
-    for check in check-floorplan-pfb four-state sram-faults antenna-pfb; do
-        step "$check" make --no-print-directory $eco "$check"
+    for check in check-floorplan-pfb four-state sram-faults; do
+        step "$check" make --no-print-directory "$check"
     done
 }
 partition_side & side=$!
+partition_fill & fill=$!
 partition_checks & early=$!
 
 # ----------------------------------------------------------------------------
-# Top
+# Top, its ECO and its fill level
 # ----------------------------------------------------------------------------
 
 step build-top make --no-print-directory build-top
 step build-eco make --no-print-directory build-eco
-step antenna-top make --no-print-directory $eco antenna-top & antenna=$!
 
-# The tops' LVS takes the partition's GDS as clean only once the
-# partition's own sign-off has passed. The 1.0.1 top is signed off as the
-# ECO's start, beside the ECO.
+# The tops' LVS takes the partition's GDS as clean only once that
+# partition's own sign-off has passed
 wait $side
-step signoff-top signoff run signoff/bfn_top.toml -j 4 $(recording bfn_top) --out build/signoff/bfn_top & top=$!
-step signoff-eco signoff run signoff/bfn_top_eco.toml -j 4 $(recording bfn_top_eco) \
+step signoff-top signoff run signoff/bfn_top.toml -j 2 $(recording bfn_top) --out build/signoff/bfn_top & top=$!
+step signoff-eco signoff run signoff/bfn_top_eco.toml -j 2 $(recording bfn_top_eco) \
     --out build/signoff/bfn_top_eco & top_eco=$!
-for check in column-path tm2-top channels-top fill-margin scan-sim netlist-sim; do
-    step "$check" make --no-print-directory $eco "$check"
+
+# The filled top needs the filled partition's views, which build-pfb-fill
+# writes before that level's sign-off
+while [ ! -f build/pfb/views_fill/READY ] && kill -0 $fill 2> /dev/null; do
+    sleep 60
+done
+step build-top-fill make --no-print-directory build-top-fill
+
+# The long checks of the filled top run beside its sign-off
+step antenna-top make --no-print-directory antenna-top & antenna=$!
+step density-top make --no-print-directory density-top & density=$!
+(for check in scan-sim netlist-sim; do step "$check" make --no-print-directory "$check"; done) & simulation=$!
+
+wait $fill
+step signoff-top-fill signoff run signoff/bfn_top_fill.toml -j 4 $(recording bfn_top_fill) \
+    --out build/signoff/bfn_top_fill
+for check in column-path tm2-top channels-top; do
+    step "$check" make --no-print-directory "$check"
 done
 
 # ----------------------------------------------------------------------------
-# Checks on both sign-off runs
+# Checks on both fill levels' sign-off runs
 # ----------------------------------------------------------------------------
 
 wait $early $top $top_eco
-for check in em-top grid-report flat-timing view-arcs clock-arrival; do
-    step "$check" make --no-print-directory $eco "$check"
+for check in em-top grid-report fill-timing flat-timing view-arcs clock-arrival; do
+    step "$check" make --no-print-directory "$check"
 done
-wait $antenna
+wait $antenna $density $simulation
 
 echo
 cat "$status"

@@ -30,14 +30,20 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 
 # The corner's own extraction: capacitance scaled as sign-off reads it at
 # this corner (slow 1.12, fast 0.88, typical as extracted)
+# VIEW_SPEF names another extraction of the same database, such as one that
+# sees the metal fill.
 source [file join [file dirname [file normalize [info script]]] .. common scaled_spef.tcl]
-if {[file exists $::env(RESULTS_DIR)/$source.spef]} {
+set raw_spef $::env(RESULTS_DIR)/$source.spef
+if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
+  set raw_spef $::env(VIEW_SPEF)
+}
+if {[file exists $raw_spef]} {
   set rc_scale [rc_scale $view_corner]
   set corner_spef $view_dir/${source}_$view_corner.spef
-  write_scaled_spef $::env(RESULTS_DIR)/$source.spef $corner_spef $rc_scale
+  write_scaled_spef $raw_spef $corner_spef $rc_scale
   read_spef $corner_spef
   file delete $corner_spef
-  utl::info FLW 956 "Parasitics of $source with capacitance x $rc_scale at corner $view_corner."
+  utl::info FLW 956 "Parasitics of $source from [file tail $raw_spef] with capacitance x $rc_scale at corner $view_corner."
 } else {
   estimate_parasitics -placement
 }

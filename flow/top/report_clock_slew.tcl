@@ -6,7 +6,12 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(BFN_STAGE).odb $::env(BFN_STAGE).sdc
 
+# VIEW_SPEF names another extraction of the stage, such as one that sees
+# the metal fill
 set spef $::env(RESULTS_DIR)/$::env(BFN_STAGE).spef
+if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
+    set spef $::env(VIEW_SPEF)
+}
 if {[file exists $spef]} {
     read_spef $spef
     set parasitics "extracted"

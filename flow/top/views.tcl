@@ -27,13 +27,18 @@ read_db $::env(RESULTS_DIR)/6_final.odb
 # Parasitics
 # ----------------------------------------------------------------------------
 
-# Capacitance scaled as sign-off reads it at this corner
+# Capacitance scaled as sign-off reads it at this corner. VIEW_SPEF names
+# another extraction of 6_final, such as one that sees the metal fill.
 source [file join [file dirname [file normalize [info script]]] .. common scaled_spef.tcl]
+set raw_spef $::env(RESULTS_DIR)/6_final.spef
+if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
+  set raw_spef $::env(VIEW_SPEF)
+}
 set rc_scale    [rc_scale $view_corner]
 set corner_spef $view_dir/bfn_top_view_$view_corner.spef
-write_scaled_spef $::env(RESULTS_DIR)/6_final.spef $corner_spef $rc_scale
+write_scaled_spef $raw_spef $corner_spef $rc_scale
 read_spef $corner_spef
-utl::info FLW 965 "Parasitics of 6_final with capacitance x $rc_scale at corner $view_corner."
+utl::info FLW 965 "Parasitics of 6_final from [file tail $raw_spef] with capacitance x $rc_scale at corner $view_corner."
 
 # ----------------------------------------------------------------------------
 # Constraints

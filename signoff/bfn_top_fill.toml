@@ -1,0 +1,90 @@
+# ============================================================================
+# bfn_top_fill.toml : sign-off configuration of the filled top
+# ============================================================================
+
+include = ["signoff/bfn_top.limits.toml", "signoff/bfn_top.shared.toml"]
+name    = "bfn_top_fill"
+design  = "$design"
+
+# As bfn_top: four partitions flat on a 5.5 x 2.7 mm die
+patience = 4
+
+[vars]
+design    = "designs/bfn_top_eco.json"
+start_run = "build/top/results/ihp-sg13g2/bfn_top/eco"
+top_run   = "build/top/results/ihp-sg13g2/bfn_top/fill"
+pfb_views = "build/pfb/views_fill"
+
+# ============================================================================
+# Files
+# ============================================================================
+
+# The layout is the TDO enable ECO with narrowed straps, spares, decaps and
+# fill, so its netlist is compared with the ECO's synthesis. The kit's
+# density deck stays out of drc, because three of its windows lie wholly in
+# the empty keep-out; the project's density check runs it instead.
+[files]
+synth = "$start_run/1_2_yosys.v"
+odb   = "$top_run/6_final.odb"
+gds   = "$top_run/6_final_feol.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+# The SDC picks clocks and case analysis from SIGNOFF_MODE
+[[mode]]
+name = "func"
+sdc  = ["flow/top/bfn_top.sdc", "eco/tdo_en.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["flow/top/bfn_top.sdc", "eco/tdo_en.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/top/bfn_top.sdc", "eco/tdo_en.sdc"]
+
+# ============================================================================
+# Port budgets
+# ============================================================================
+
+# The pad enable has the budget of tdo in every mode
+[[timing.port]]
+name      = "tdo_en"
+output_ns = [0.0, 45.0]
+
+# ============================================================================
+# Frozen start
+# ============================================================================
+
+[frozen]
+start  = "$start_run/6_final.odb"
+keep   = ["outline", "placement", "pins", "pin_order", "ports", "clock_tree"]
+except = ["spare_*_dfrbpq_*"]
+reason = "the spare flops are new registers whose clock pins are tied low through tie cells, so no clock reaches them and the tree is unchanged"
+
+# ============================================================================
+# Goals of the fill level
+# ============================================================================
+
+# 14 groups of 20 spare cells and 5 tie cells each
+[[goal]]
+figure = "cells_added"
+max    = 350
+
+# Spares and decaps take free sites only, and filler cells are physical
+# cells, which the frozen check does not count
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+# The 70 new tie nets, and at most two neighbours that the router moves for
+# each of them
+[[goal]]
+figure = "nets_rerouted"
+max    = 210
