@@ -397,6 +397,7 @@ metal-pfb-fill:
 	cp $(PFB_RESULTS)/6_final.sdc $(PFB_FILL_RESULTS)/6_1_fill.sdc
 
 final-pfb-fill:
+	cp $(PFB_FILL_RESULTS)/6_1_fill.sdc $(PFB_FILL_RESULTS)/6_final.sdc
 	$(PFB_FILL_FLOW) do-6_report do-gds
 
 feol-pfb-fill:
@@ -476,6 +477,7 @@ metal-top-fill:
 	cp $(ECO_RESULTS)/6_final.sdc $(TOP_FILL_RESULTS)/6_1_fill.sdc
 
 final-top-fill:
+	cp $(TOP_FILL_RESULTS)/6_1_fill.sdc $(TOP_FILL_RESULTS)/6_final.sdc
 	$(TOP_FILL_FLOW) do-6_report do-gds
 
 feol-top-fill:

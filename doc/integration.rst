@@ -379,35 +379,53 @@ kit's Liberty 0.1.4 and sign-off reads the platform's 0.1.3. The stock
 views failed it at every corner by the delay of the clock port's driver
 (0.21 ns on the partition at the typical corner, run record top_views_1).
 
-8 Metal fill
-============
+8 Density and fill
+==================
 
-The block is delivered without metal fill, and the kit's density rules
-were run at neither level. Fill is the chip's: it must be drawn over the
-whole block, keep-out included, with the kit's filler scripts and judged
-by the kit's density deck (global Metal1 to Metal5 density 35% to 60%,
-TopMetal1 and TopMetal2 25% to 70%, and the Activ and GatPoly fill
-rules). The fill must keep at least the kit's minimum distance of 0.42 um
-from the block's metal, and more beside signal wires where the chip can
-afford it.
+The shipped levels ``bfn_pfb_fill`` and ``bfn_top_fill`` carry their own
+fill (specification, section 11): decap cells on every free row site
+where no routed Metal1 conflicts, metal fill on Metal1 to Metal5 and
+TopMetal1 in the database, and Activ and GatPoly fill in each level's GDS
+top cell. The top has no TopMetal2 fill, because its straps, narrowed to
+16 um a net, give that layer its density. The densities of the partition
+are given in the following table in percent, from its sign-off run's
+density deck and the fill generator's count (run record pfb_fill_1).
 
-The block's timing keeps little for the coupling of the fill. The worst
-slack with every net's capacitance raised on top of the corner's own
-scale is given in the following table (``make fill-margin`` in make_signoff_6, on
-the flow's extraction in sign-off's func mode, so the figures at 0% are
-the final report's, not sign-off's).
+==========  ===========  ===========  ============  ==============
+Layer       Rule         Release 1.1  ``bfn_pfb_fill``  lowest window
+==========  ===========  ===========  ============  ==============
+Activ       35 to 55     32.9         41.8          41.2
+GatPoly     15 min       18.8         25.0          22.6
+Metal1      35 to 60     28.0         42.5          41.6
+Metal2      35 to 60      9.4         37.1          31.2
+Metal3      35 to 60     13.0         38.3          32.8
+Metal4      35 to 60      7.4         46.3          44.3
+Metal5      35 to 60     15.5         49.9          49.6
+TopMetal1   25 to 70     18.4         41.6          41.1
+TopMetal2   25 to 70      0.0          0.0           0.0
+==========  ===========  ===========  ============  ==============
 
-==========  ============  ============  ============  ============  ==========
-Level       Setup, +0%    Setup, +3%    Setup, +5%    Setup, +10%   Hold, +10%
-==========  ============  ============  ============  ============  ==========
-``bfn_pfb``  +0.084 ns     +0.012 ns     -0.048 ns     -0.196 ns     +0.052 ns
-``bfn_top``  +0.105 ns     +0.008 ns     -0.056 ns     -0.213 ns     +0.106 ns
-==========  ============  ============  ============  ============  ==========
+The partition has no TopMetal2, which is the top's layer over it, so its
+TM2.c stands open at the partition alone. The chip must meet the density
+rules in the process monitor's keep-out (3,646.72, 1,823.36 to 5,470.08,
+2,735.04 um), where the block draws nothing: the deck's windows over it
+read 0% until the monitor is placed, and three lie wholly inside it.
 
-Setup is met with about 3% more capacitance on every net, and hold only
-gains from it. The chip must therefore extract the block with its fill and
-time it again, or keep the fill far enough from the block's signal wires
-that their capacitance rises by less than that.
+Sign-off's extraction leaves fill out, so the block's timing with fill is
+the project's fill timing check (``make fill-timing``): the fill tied to
+VSS on the late side of each check and left out on the early side. The
+chip must add no fill inside the block's outline, and its own fill around
+the block must keep the kit's spacing to the block's edge metal. The
+margin that is left on top of the fill is the capacitance scale of the
+fill extraction at which setup first fails: 1.04 at the partition (setup
++0.123 ns and hold +0.037 ns with fill, against +0.168 ns and +0.048 ns
+without, run record pfb_fill_1).
+
+The spare cells lie in 26 groups in each partition and 14 in the top, of
+2 flops, 4 NAND2, 4 NOR2, 4 inverters, 2 MUX2, 2 XOR2 and 2 buffers
+each, with their inputs tied low through 5 tie cells. Their names are
+``spare_NN_KIND_I``, and the groups' places are listed in each level's
+run record.
 
 9 Model basis
 =============
@@ -440,8 +458,8 @@ still check are given in the following table.
 ====================  ==================================================================
 Item                  What remains
 ====================  ==================================================================
-Metal fill            the block is unfilled, and its setup margin covers about 3% more
-                      capacitance (section 8)
+Density in keep-out   the keep-out's windows read 0% until the process monitor fills
+                      them (section 8)
 Scan capture          no hold check between ``clk``, ``fclk`` and ``tck``, so one domain
                       is pulsed per capture cycle (section 5.1)
 Antenna data          neither abstract carries antenna figures, so the chip's antenna

@@ -98,3 +98,4 @@ eco_tdo_en_1,bfn_top_eco,signoff,0.219,,0.096,,0,,TDO enable ECO on the make_sig
 make_signoff_7,all,signoff,0.166,,0.048,,0,,clean clone of 5d9601c moved to ffa7544 before the ECO's build with SIGNOFF_RECORD=bfn_top_eco: SIGNOFF PASS for bfn_pfb and bfn_top (record checked) and bfn_top_eco (recorded); all 24 steps and make handoff pass
 ci_fe69971,all,ci,,,,,,,clean-clone .ci/run with an empty HOME: passed in 995 s beside the partition build of make_signoff_8; the ECO level's function checks now run beside the top's
 make_signoff_8,all,signoff,0.166,,0.048,,0,,clean clone of fe69971 with SIGNOFF_RECORD unset: SIGNOFF PASS for bfn_pfb (record 15 of 15) and bfn_top (16 of 16) and bfn_top_eco (frozen 7 of 7 goals 7 of 7 record 16 of 16); all 24 steps and make handoff pass; final DEFs identical to make_signoff_7
+ci_9f8f420,all,ci,,,,,,,clean-clone .ci/run with an empty HOME: passed in 1221 s beside the fill levels' development runs (sign-off of bfn_pfb_fill and the top fill build); adds lock design and --early of both fill levels

@@ -12,6 +12,19 @@ bfn_pfb,setup_slack_ns,0.166309
 bfn_pfb,synth_cells,37213
 bfn_pfb,timed_endpoints,51471
 bfn_pfb,wire_length_um,1.94001e+06
+bfn_pfb_fill,bench_cycles_per_beam_set,9
+bfn_pfb_fill,cell_area_um2,1.01016e+06
+bfn_pfb_fill,core_area_um2,2.01047e+06
+bfn_pfb_fill,die_area_um2,2.04805e+06
+bfn_pfb_fill,excepted_endpoints,0
+bfn_pfb_fill,exceptions,4
+bfn_pfb_fill,hold_slack_ns,0.048181
+bfn_pfb_fill,period_ns,7.233
+bfn_pfb_fill,power_mw,59.6262
+bfn_pfb_fill,setup_slack_ns,0.168387
+bfn_pfb_fill,synth_cells,37213
+bfn_pfb_fill,timed_endpoints,51471
+bfn_pfb_fill,wire_length_um,1.94695e+06
 bfn_top,bench_cycles_per_beam_set,9
 bfn_top,cell_area_um2,469639
 bfn_top,core_area_um2,1.39743e+07

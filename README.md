@@ -75,9 +75,35 @@ register, its decode of the two shift states, a wire buffer and a port
 buffer on filler sites of the routed 1.0.1 top, and the pin `tdo_en` on
 Metal3 beside `tdo` (`runs/eco_tdo_en_1.rst`). `rtl/` and `tb/` are as in
 1.0.1, and `eco/` holds the patches and the ECO script. The top's own
-checks and the hand-off now take the ECO level (`TOP_LEVEL`, default
-`bfn_top_eco`). The 1.0.1 top is still built and signed off as the ECO's
-start. What was not run is listed in the release notes, section 6.
+checks and the hand-off of release 1.1 took the ECO level
+(`TOP_LEVEL=bfn_top_eco`). The 1.0.1 top is still built and signed off as
+the ECO's start. What was not run is listed in the release notes, section
+6.
+
+## Release 1.2, in development
+
+Release 1.2 makes the base layers final for the chip's tapeout and
+changes no function (specification, section 11). Two fill levels start
+from the frozen databases and will ship: `bfn_pfb_fill` from the 1.0.1
+partition and `bfn_top_fill` from `bfn_top_eco`, with `bfn_pfb_fill` as
+its partitions. Each adds spare cells, decaps on free row sites, metal
+fill in the database and Activ and GatPoly fill in its GDS, and the top
+narrows its TopMetal2 straps from 24 to 16 um (`flow/fill/`,
+`make build-pfb-fill build-top-fill`). The fill levels list the same
+design files as `bfn_pfb` and `bfn_top_eco`, so their bench and mutants
+are those levels' runs.
+
+The measurements that set the fill are in `runs/fill_measure_1.rst`.
+Sign-off's extraction leaves fill in the database out, so timing with
+fill is the project's fill timing check (`make fill-timing`), and the
+top's density is the project's density check (`make density-top`),
+because three of the deck's windows lie wholly in the empty keep-out. The
+partition's fill level is recorded in `runs/pfb_fill_1.rst`: Metal2 to
+Metal5 from 9 to 15% to 37 to 50%, setup +0.123 ns and hold +0.037 ns
+with fill. Its TopMetal2 density stays open (`signoff/pending`), because
+that layer is the top's grid over it. The whole run of the five levels
+and the hand-off of the fill levels have not been run yet, and release
+1.1 stays the signed-off release.
 
 ## Use
 
@@ -91,38 +117,41 @@ four-state Icarus simulation and the SRAM probe runs on the RTL, takes the
 partition through global placement with its floorplan and placed-design
 checks, and runs `signoff --early` on both levels. For the ECO level it
 runs lock, design, bench and mutants, the four-state run of the patched
-sources and `signoff --early` on its synthesized netlist. The function
-checks run in two chains beside the flow, and a clean-clone run took 995 s
-beside the partition build of make_signoff_8
-(ci_fe69971 in `runs/runs.csv`).
+sources and `signoff --early` on its synthesized netlist. For the fill
+levels it runs lock and design, and `signoff --early` on the placed
+partition and on the ECO's synthesized netlist. The function checks run
+in two chains beside the flow. A clean-clone run of commit 9f8f420 took
+1221 s beside development runs of the fill levels (ci_9f8f420 in
+`runs/runs.csv`).
 
     make signoff
 
-rebuilds both levels from their RTL to GDS (the top with its ECO stage),
-applies the TDO enable ECO to the routed top,
-writes and checks the views of both levels (the top's abstract with a
-pin access run in a scratch design), runs
-`signoff` on each of the three levels and then the project's own checks,
-those of the top on the ECO level
-(scripts/make_signoff.sh): floorplan and scan targets, four-state
-simulation, the SRAM probe runs, the strict antenna ratios of both levels,
-the 4-cycle column path, TopMetal2 spacing (TM2.bR), the plain channels,
-the scan shift through all 11 chains, the BIST and TAP runs on the final
-netlists, current density on sign-off's IR solution at both levels, the
-grid report at 1.25 times peak, flat timing across the hierarchy under
-both Liberty revisions of the standard cells, the slack with raised
-capacitance for metal fill, both levels' Liberty views against their
-sign-off port slack, and the clock arrival at both levels' registers. Steps that need only
-the partition run beside the top's build. SIGNOFF_RECORD names the levels
-whose sign-off writes `runs/signoff.csv` (`bfn_pfb`, `bfn_top`,
-`bfn_top_eco`, or `1` for all); a level not named is checked against the
-recorded figures. The run took 4 h 38 min at 8 threads, with one CI run
-beside its first 17 minutes (make_signoff_8).
+rebuilds every level from its RTL to GDS: the partition and the 1.0.1
+top, the TDO enable ECO on the routed top, and the fill levels on the
+routed partition and on the ECO (scripts/make_signoff.sh). It writes and
+checks the views of every level that another level or the hand-off reads,
+runs `signoff` on all five levels, and then the project's own checks on
+the fill levels, which ship: the scan shift through all 11 chains, the
+BIST and TAP runs on the final netlists, the four-state simulation and
+the SRAM probe runs on the RTL, flat timing across the hierarchy under
+both Liberty revisions with the fill, the fill timing check at both
+levels, the grid report and current density at 1.25 times peak on the
+narrowed grid, the strict antenna ratios, TopMetal2 spacing (TM2.bR), the
+plain channels, the column path, the clock arrival, the Liberty views
+against their sign-off port slack, and the top's density check. The
+floorplan check still runs on the placed 1.0.1 partition, since the fill
+level has no placement stage. Independent levels are built and signed off
+side by side. SIGNOFF_RECORD names the levels whose sign-off writes
+`runs/signoff.csv` (`bfn_pfb`, `bfn_top`, `bfn_top_eco`, `bfn_pfb_fill`,
+`bfn_top_fill`, or `1` for all); a level not named is checked against the
+recorded figures. The three-level run of release 1.1 took 4 h 38 min at 8
+threads (make_signoff_8). The five-level run has not been made yet.
 
     make handoff
 
-collects the views of the partition and the ECO level with a manifest
-into `build/handoff`
+collects the views of the partition and the top level that `TOP_LEVEL`
+names (default `bfn_top_fill`, with `bfn_pfb_fill`) with a manifest into
+`build/handoff`
 (`doc/integration.rst`, section 7). Other targets are listed by
 `make help`. The flows write into `build/`.
 
