@@ -156,8 +156,11 @@ The goal of 390 rerouted nets (130 new tie nets and at most two neighbours
 each) held with 327. The setup and hold without fill are sign-off's and
 barely moved, since only tie nets were added.
 
-7 Not run
-=========
+7 Other checks
+==============
 
-The strict antenna check of the fill level ran after this record was
-written. The flat timing with fill is the top's record (top_fill_1).
+The strict antenna check passed on the level's GDS (``check_antenna_strict:
+PASS, no gate over the ratio of 200 without a diode``). The flat timing
+with fill is in the top's record (top_fill_1). The level was built stage
+by stage in the development build, not by ``make signoff`` from a clean
+clone, and the views' hand-off was not run.

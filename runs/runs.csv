@@ -99,3 +99,6 @@ make_signoff_7,all,signoff,0.166,,0.048,,0,,clean clone of 5d9601c moved to ffa7
 ci_fe69971,all,ci,,,,,,,clean-clone .ci/run with an empty HOME: passed in 995 s beside the partition build of make_signoff_8; the ECO level's function checks now run beside the top's
 make_signoff_8,all,signoff,0.166,,0.048,,0,,clean clone of fe69971 with SIGNOFF_RECORD unset: SIGNOFF PASS for bfn_pfb (record 15 of 15) and bfn_top (16 of 16) and bfn_top_eco (frozen 7 of 7 goals 7 of 7 record 16 of 16); all 24 steps and make handoff pass; final DEFs identical to make_signoff_7
 ci_9f8f420,all,ci,,,,,,,clean-clone .ci/run with an empty HOME: passed in 1221 s beside the fill levels' development runs (sign-off of bfn_pfb_fill and the top fill build); adds lock design and --early of both fill levels
+fill_measure_1,both,density,,,,,,,kit's density deck on the 1.1 GDS (partition 40 markers; top 391 and TopMetal2 70.04%); sign-off's extraction ignores dbFill (51944 nets unchanged); clearance 0.42/1.0/2.0 um on the partition
+pfb_fill_1,bfn_pfb_fill,signoff,0.123,0.000,0.037,,1,1010160,fill level of the partition: SIGNOFF OPEN on TM2.c only (pending); 650 cells added 327 nets rerouted; slack with fill from the fill timing check (sign-off without fill +0.168/+0.048); Metal2 to Metal5 37 to 50%
+top_fill_1,bfn_top_fill,fill,0.044,0.000,0.083,,,,fill level of the top built on pfb_fill_1's views; setup with fill +0.044 ns under 0.1.3 and -0.120 ns under 0.1.4 in flat timing (pending); sign-off run partial and unfinished at landing

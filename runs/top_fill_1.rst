@@ -109,3 +109,25 @@ quiet zones of 2.0 um on the net's own layer and 0.5 um on the layers
 above and below are not enough for the hub's long wires. The miss stands
 in signoff/pending. The repair is the plan's: size or buffer the path at
 its cause ahead of the decaps, and draw the fill again.
+
+6 Sign-off and not run
+======================
+
+A sign-off run of the level without bench, coverage, mutants, lvs and
+record (``--only``, its own out folder) had passed these checks when this
+record was written:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 313 s
+   PASS  equiv        6 of 6 items passed, 76 s
+   PASS  antenna      1 of 1 items passed, 113 s
+   PASS  slack        60 of 60 items passed, 3351 s
+   PASS  corners      15 of 15 items passed, 3354 s
+
+Its drc, routing, grid, ir and goals were still running, and their
+verdicts are not known. Not run at all: lvs of the top (it needs the
+partition's sign-off to pass, and that stays open on TM2.c), the density
+check on the final GDS (started and not finished), the BIST and TAP runs
+on the netlist, view arcs, clock arrival, the grid report and current
+density on the narrowed grid, and the hand-off.
