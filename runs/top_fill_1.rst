@@ -126,8 +126,10 @@ record was written:
    PASS  corners      15 of 15 items passed, 3354 s
 
 Its drc, routing, grid, ir and goals were still running, and their
-verdicts are not known. Not run at all: lvs of the top (it needs the
-partition's sign-off to pass, and that stays open on TM2.c), the density
+verdicts are not known. Not run at all: lvs of the top, which takes the
+partition's GDS as clean only from a passing sign-off of the partition
+(its run is open on TM2.c, so how the top's lvs treats it is not yet
+known), the density
 check on the final GDS (started and not finished), the BIST and TAP runs
 on the netlist, view arcs, clock arrival, the grid report and current
 density on the narrowed grid, and the hand-off.

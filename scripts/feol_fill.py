@@ -236,21 +236,31 @@ def lay_pieces(free, mode, size):
     return pieces, striped
 
 
+def raw(region):
+    region.merged_semantics = False
+    return region
+
+
 def lay_stripes(striped, free_gatpoly, size):
-    stripes = {0: kdb.Region(), 1: kdb.Region()}
+    # Kept raw, so that overlapping stripes stay apart
+    stripes = {0: raw(kdb.Region()), 1: raw(kdb.Region())}
     for column, piece in striped:
         box = stripe(piece, column, size)
         if box is not None:
             stripes[column % 2].insert(box)
 
-    # Stripes of touching rectangles can meet: the odd columns give way
-    # first, then whatever still clashes goes
+    # Stripes of touching rectangles can overlap or come closer than GFil.c,
+    # which a space check on merged stripes would not see. A group of
+    # stripes whose halos of just under half GFil.c meet is crowded: its odd
+    # columns give way first, then its even ones.
     for parity in (0, 1):
-        stripes[parity] = stripes[parity].inside(free_gatpoly)
+        stripes[parity] = raw(stripes[parity].inside(free_gatpoly))
+    reach = size["stripe_space"] // 2 - 1
     for parity in (1, 0):
-        clashes = (stripes[0] + stripes[1]).space_check(size["stripe_space"]).polygons(1)
-        stripes[parity] = stripes[parity].not_interacting(clashes)
-    return stripes[0] + stripes[1]
+        every = raw(stripes[0] + stripes[1])
+        crowded = every.sized(reach).merged().interacting(every, 2)
+        stripes[parity] = raw(stripes[parity].not_interacting(crowded))
+    return (stripes[0] + stripes[1]).merged()
 
 
 def violations(shapes, free, narrowest, space, widest):
@@ -377,6 +387,7 @@ def run(args):
         # has no entry of its own in the JSON, so the drawn end cap Gat.c is used
         "stripe_inset":    um(rules["Gat_c"]),
     }
+    # Instances keep the largest spacing to a front-end layer
     clearance = um(max(rules[key] for key, _ in ACTIV_CLEARANCE + GATPOLY_CLEARANCE
                        if key and key not in ("AFil_b", "GFil_c")))
     tile = um(args.tile)
