@@ -133,3 +133,27 @@ known), the density
 check on the final GDS (started and not finished), the BIST and TAP runs
 on the netlist, view arcs, clock arrival, the grid report and current
 density on the narrowed grid, and the hand-off.
+
+7 Density
+=========
+
+The project's density check (``make density-top``) on the level's final
+GDS took 42 minutes. Every window clear of the keep-out passed, and every
+global figure over the die less the keep-out but one:
+
+.. code-block:: text
+
+   markers: AFil.g2 8, M1Fil.h 8, M2Fil.h 9, M3Fil.h 9, M4Fil.h 8, M5Fil.h 8, TM2.d 1
+   Metal2     chip  39.324%, clear  44.240%, windows  30.380% to  58.466%
+   TopMetal2  chip  70.037%, clear  78.792%, windows  77.495% to  80.185%
+   FAIL TM2.d     TopMetal2 78.792% of the chip less the keep-out, over 70.00%
+   FAIL density of bfn_top: 0 failing markers, 1 global rules failing outside the keep-out
+
+TopMetal2 had not moved from release 1.1. The database held only the
+narrowed 16 um stripes, but pdngen had also made each stripe a pin shape
+of VDD or VSS at 24 um, and narrow_straps.py left those, so the GDS still
+carried the full 24 um of metal (87 shapes 24 um wide beside the 87 of
+16 um). The script now narrows the supply pins' shapes with their
+stripes (2 pins, seen on the ECO's database), and the level's frozen
+table names VDD and VSS with that reason. The level must be built again
+from the straps stage.

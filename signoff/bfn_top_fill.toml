@@ -61,8 +61,8 @@ output_ns = [0.0, 45.0]
 [frozen]
 start  = "$start_run/6_final.odb"
 keep   = ["outline", "placement", "pins", "pin_order", "ports", "clock_tree"]
-except = ["spare_*_dfrbpq_*"]
-reason = "the spare flops are new registers whose clock pins are tied low through tie cells, so no clock reaches them and the tree is unchanged"
+except = ["spare_*_dfrbpq_*", "VDD", "VSS"]
+reason = "the spare flops are new registers whose clock pins are tied low through tie cells, so no clock reaches them and the tree is unchanged; the supply pins VDD and VSS are the TopMetal2 straps, which are narrowed from 24 to 16 um on their centre lines to hold TopMetal2 density"
 
 # ============================================================================
 # Goals of the fill level

@@ -51,6 +51,40 @@ for name in ("VDD", "VSS"):
     print(f"narrow_straps: {name} {len(stripes[name])} stripes to {width / dbu:.2f} um")
 
 # ----------------------------------------------------------------------------
+# Supply pins
+# ----------------------------------------------------------------------------
+
+# pdngen made each stripe a pin shape of its net as well, and a pin shape
+# streams as drawn metal, so the pins are narrowed with their stripes
+pins = 0
+for name in ("VDD", "VSS"):
+    bterm = block.findBTerm(name)
+    if bterm is None:
+        continue
+    for bpin in list(bterm.getBPins()):
+        boxes = [(box.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax()) for box in bpin.getBoxes()]
+        narrowed = []
+        changed = False
+        for layer, x1, y1, x2, y2 in boxes:
+            stripe = next((s for s in stripes[name] if layer == topmetal2
+                           and (x1, x2, y1, y2) == s[:4]), None)
+            if stripe is None:
+                narrowed.append((layer, x1, y1, x2, y2))
+            else:
+                narrowed.append((layer, x1, stripe[4], x2, stripe[5]))
+                changed = True
+        if not changed:
+            continue
+        status = bpin.getPlacementStatus()
+        odb.dbBPin_destroy(bpin)
+        new_pin = odb.dbBPin_create(bterm)
+        for layer, x1, y1, x2, y2 in narrowed:
+            odb.dbBox_create(new_pin, layer, x1, y1, x2, y2)
+        new_pin.setPlacementStatus(status)
+        pins += 1
+print(f"narrow_straps: {pins} supply pin shapes narrowed with their stripes")
+
+# ----------------------------------------------------------------------------
 # Via arrays
 # ----------------------------------------------------------------------------
 
