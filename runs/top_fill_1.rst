@@ -85,6 +85,10 @@ The quick own checks passed on the fill level:
    check_tm2_spacing: 6_final.odb: 91 TopMetal2 polygons, 91 wider than 5 um
    check_tm2_spacing: PASS
    PASS  plain channels at most 40.0 um
+   PASS  11 chains, 36450 scan flops, 4273-cycle shift matches
+
+The spare flops are plain flops on no chain, so the scan shift through
+all 11 chains is unchanged.
 
 5 Flat timing with fill
 =======================
