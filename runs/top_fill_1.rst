@@ -161,3 +161,15 @@ carried the full 24 um of metal (87 shapes 24 um wide beside the 87 of
 stripes (2 pins, seen on the ECO's database), and the level's frozen
 table names VDD and VSS with that reason. The level must be built again
 from the straps stage.
+
+8 Front-end fill
+================
+
+scripts/feol_fill.py keeps 1.5 um from every instance that holds a
+front-end layer and ignores instances without one (the router's via cells
+and the grid's via stacks). On the 1.1 GDS, 107,000 um2 of the top's
+Activ fill and 262 um2 of the partition's lies under via-cell boxes. With
+``--all-instances`` every instance blocks fill, and both outputs stayed
+clean on the kit's filler rules. On the 1.1 GDS without decaps the fill
+alone left Activ short of 35% (34.38% at the partition, 29.70% at the
+top). The decaps of the fill levels close that gap (41.8% and 39.0%).

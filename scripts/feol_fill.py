@@ -317,7 +317,7 @@ def measure(layout, top, windows, chip, tile, threads):
     processor.tile_size(tile * layout.dbu, tile * layout.dbu)
     processor.tile_origin(top.bbox().left * layout.dbu, top.bbox().bottom * layout.dbu)
     chip_is_box = chip.is_box()
-    shared = [(window, None if chip_is_box else chip & kdb.Region(window)) for window in windows]
+    window_parts = [(window, None if chip_is_box else chip & kdb.Region(window)) for window in windows]
     receivers = {}
     for name, specs in DENSITY_LAYERS.items():
         inputs = []
@@ -325,7 +325,7 @@ def measure(layout, top, windows, chip, tile, threads):
             if layout.find_layer(*spec) is not None:
                 inputs.append(f"{name}_{spec[0]}_{spec[1]}")
                 processor.input(inputs[-1], layout, top.cell_index(), kdb.LayerInfo(*spec))
-        receivers[name] = TileAreas(shared)
+        receivers[name] = TileAreas(window_parts)
         processor.output(name, receivers[name])
         if inputs:
             processor.queue(f"_output({name}, ({' + '.join(inputs)}).merged() & _tile, false)")
@@ -463,7 +463,8 @@ def run(args):
             "before": before.total / chip_area,
             "after": (before.total + added[name].area()) / chip_area,
             "windows_before": [area / total for area, total in zip(before.inside, areas)],
-            "windows_after": [(area + more) / total for area, more, total in zip(before.inside, extra, areas)],
+            "windows_after": [(area + more) / total
+                              for area, more, total in zip(before.inside, extra, areas)],
         }
     times["density"] = time.time() - start - sum(times.values())
 
@@ -508,7 +509,8 @@ def run(args):
     activ = figures["Activ"]
     if activ["after"] > rules["AFil_g1"] >= activ["before"]:
         fail(f"the fill takes Activ to {100 * activ['after']:.2f} %, over AFil.g1")
-    over = [index for index, (before, after) in enumerate(zip(activ["windows_before"], activ["windows_after"]))
+    over = [index for index, (before, after)
+            in enumerate(zip(activ["windows_before"], activ["windows_after"]))
             if after > rules["AFil_g3"] >= before]
     if over:
         window = windows[over[0]]
