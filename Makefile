@@ -17,9 +17,10 @@ help:
 	@echo "                   route-top final-top eco-top views-top timing-top early-top"
 	@echo "                   clock-slew-top"
 	@echo "ECO of release 1.1: eco-src synth-eco eco-tdo-en views-eco clock-slew-eco build-eco"
-	@echo "fill levels:       build-pfb-fill (spares-pfb-fill decaps-pfb-fill metal-pfb-fill final-pfb-fill"
-	@echo "                   feol-pfb-fill views-pfb-fill), build-top-fill (straps-top-fill spares-top-fill"
-	@echo "                   decaps-top-fill metal-top-fill final-top-fill feol-top-fill views-top-fill)"
+	@echo "fill levels:       build-pfb-fill (spares-pfb-fill repair-pfb-fill decaps-pfb-fill metal-pfb-fill"
+	@echo "                   final-pfb-fill feol-pfb-fill views-pfb-fill), build-top-fill (straps-top-fill"
+	@echo "                   spares-top-fill repair-top-fill decaps-top-fill metal-top-fill final-top-fill"
+	@echo "                   feol-top-fill views-top-fill clock-slew-top-fill)"
 	@echo "own checks:        four-state column-path flat-timing fill-timing density-top scan-sim netlist-sim"
 	@echo "                   em-pfb em-top tm2-top channels-top antenna-top antenna-pfb"
 	@echo "                   grid-report sram-faults clock-arrival view-arcs"
@@ -360,21 +361,35 @@ define stream_decaps
 	  -r $(FLOW_HOME)/util/def2stream.py
 endef
 
+# Timing repair ahead of the fill (flow/fill/repair_fill.tcl): setup at the
+# slow corner with the start's extraction times FILL_REPAIR_CAP for the
+# fill, hold at the fast corner without fill, both under the kit's Liberty
+FILL_REPAIR_CAP          = 1.15
+FILL_REPAIR_SETUP_MARGIN = 0.05
+FILL_REPAIR_HOLD_MARGIN  = 0.02
+FILL_REPAIR_SLEW         = 0.5
+FILL_REPAIR_VARS         = FILL_REPAIR_CAP=$(FILL_REPAIR_CAP) FILL_REPAIR_SETUP_MARGIN=$(FILL_REPAIR_SETUP_MARGIN) \
+                           FILL_REPAIR_HOLD_MARGIN=$(FILL_REPAIR_HOLD_MARGIN) FILL_REPAIR_SLEW=$(FILL_REPAIR_SLEW)
+
 # Fill clearance and quiet nets (integration notes, section 8)
 FILL_CLEARANCE       = 0.42
 FILL_TARGETS         = --target Metal2=0.6 --target Metal3=0.6
 FILL_QUIET_SLACK     = 0.3
 FILL_QUIET_RULES     = clock 1.0 0.5; data 2.0 0.5
 
-.PHONY: spares-pfb-fill decaps-pfb-fill metal-pfb-fill final-pfb-fill feol-pfb-fill build-pfb-fill
+.PHONY: spares-pfb-fill repair-pfb-fill decaps-pfb-fill metal-pfb-fill final-pfb-fill feol-pfb-fill build-pfb-fill
 spares-pfb-fill:
 	mkdir -p $(PFB_FILL_RESULTS)
 	FILL_IN_ODB=$(PFB_RESULTS)/6_final.odb FILL_OUT_ODB=$(PFB_FILL_RESULTS)/6_0_spares.odb \
 	  $(ODB_PYTHON) flow/fill/spares.py
 	$(PFB_FILL_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/fill/route_spares.tcl RUN_LOG_NAME_STEM=6_0_route_spares
 
+repair-pfb-fill:
+	$(PFB_FILL_FLOW) FILL_REPAIR_SPEF=$(PFB_RESULTS)/6_final.spef $(FILL_REPAIR_VARS) \
+	  run RUN_SCRIPT=$(CURDIR)/flow/fill/repair_fill.tcl RUN_LOG_NAME_STEM=6_0_repair
+
 decaps-pfb-fill:
-	FILL_IN_ODB=$(PFB_FILL_RESULTS)/6_0_routed.odb FILL_OUT_ODB=$(PFB_FILL_RESULTS)/6_0_decaps.odb \
+	FILL_IN_ODB=$(PFB_FILL_RESULTS)/6_0_repaired.odb FILL_OUT_ODB=$(PFB_FILL_RESULTS)/6_0_decaps.odb \
 	  $(ODB_PYTHON) flow/fill/decaps.py
 
 metal-pfb-fill:
@@ -424,7 +439,7 @@ views-pfb-fill-corners:
 	echo "$$(date -u '+%Y-%m-%d %H:%M UTC') bfn_pfb_fill views from 6_final" > $(PFB_VIEW_DIR)/READY
 
 build-pfb-fill:
-	$(MAKE) NUM_CORES=$(SIGNOFF_CORES) spares-pfb-fill decaps-pfb-fill metal-pfb-fill final-pfb-fill feol-pfb-fill \
+	$(MAKE) NUM_CORES=$(SIGNOFF_CORES) spares-pfb-fill repair-pfb-fill decaps-pfb-fill metal-pfb-fill final-pfb-fill feol-pfb-fill \
 	  views-pfb-fill
 
 # ============================================================================
@@ -442,7 +457,7 @@ TOP_FILL_FLOW    = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
                    FILL_START_SDC=../$(ECO_VARIANT)/6_final.sdc
 TOP_STRAP_WIDTH  = 16.0
 
-.PHONY: straps-top-fill spares-top-fill decaps-top-fill metal-top-fill final-top-fill feol-top-fill build-top-fill
+.PHONY: straps-top-fill spares-top-fill repair-top-fill decaps-top-fill metal-top-fill final-top-fill feol-top-fill build-top-fill
 straps-top-fill:
 	mkdir -p $(TOP_FILL_RESULTS)
 	FILL_IN_ODB=$(ECO_RESULTS)/6_final.odb FILL_OUT_ODB=$(TOP_FILL_RESULTS)/6_0_straps.odb \
@@ -453,8 +468,12 @@ spares-top-fill:
 	  $(ODB_PYTHON) flow/fill/spares.py
 	$(TOP_FILL_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/fill/route_spares.tcl RUN_LOG_NAME_STEM=6_0_route_spares
 
+repair-top-fill:
+	$(TOP_FILL_FLOW) FILL_REPAIR_SPEF=$(ECO_RESULTS)/6_final.spef $(FILL_REPAIR_VARS) \
+	  run RUN_SCRIPT=$(CURDIR)/flow/fill/repair_fill.tcl RUN_LOG_NAME_STEM=6_0_repair
+
 decaps-top-fill:
-	FILL_IN_ODB=$(TOP_FILL_RESULTS)/6_0_routed.odb FILL_OUT_ODB=$(TOP_FILL_RESULTS)/6_0_decaps.odb \
+	FILL_IN_ODB=$(TOP_FILL_RESULTS)/6_0_repaired.odb FILL_OUT_ODB=$(TOP_FILL_RESULTS)/6_0_decaps.odb \
 	  $(ODB_PYTHON) flow/fill/decaps.py
 
 metal-top-fill:
@@ -517,9 +536,15 @@ clock-slew-top-fill:
 	done
 	cat $(TOP_FILL_REPORTS)/clock_slew.txt
 
-build-top-fill:
-	$(MAKE) NUM_CORES=$(SIGNOFF_CORES) straps-top-fill spares-top-fill decaps-top-fill metal-top-fill \
-	  final-top-fill feol-top-fill views-top-fill clock-slew-top-fill
+# build-top-fill-layout stops at the GDS, which is all that the level's
+# sign-off reads, so that make signoff can write the views beside it
+.PHONY: build-top-fill-layout
+build-top-fill-layout:
+	$(MAKE) NUM_CORES=$(SIGNOFF_CORES) straps-top-fill spares-top-fill repair-top-fill decaps-top-fill metal-top-fill \
+	  final-top-fill feol-top-fill
+
+build-top-fill: build-top-fill-layout
+	$(MAKE) NUM_CORES=$(SIGNOFF_CORES) views-top-fill clock-slew-top-fill
 
 # ============================================================================
 # Own checks of the final layouts
@@ -579,6 +604,7 @@ PFB_SIGNOFF = build/signoff/$(PFB_LEVEL)
 ECO_PATCHED = $(shell sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' eco/*.patch)
 
 .PHONY: sram-faults four-state em-pfb em-top tm2-top channels-top antenna-top antenna-pfb flat-timing fill-timing \
+        fill-timing-pfb fill-timing-top \
         density-top clock-arrival view-arcs column-path scan-sim netlist-sim
 
 # Bench's bist and handshake runs on the RTL with the SRAM probes bound
@@ -628,13 +654,21 @@ view-arcs:
 # both levels, and the uniform margin left on top of the fill
 FILL_TIMING = $(CHECKS)/fill_timing
 
+# fill-timing runs both levels, each also on its own as soon as its sign-off
+# run has finished
 fill-timing:
 	status=0; \
-	python3 scripts/fill_timing.py --config signoff/$(PFB_LEVEL).toml --run $(PFB_SIGNOFF) \
-	  --database $(PFB_CHECK_RESULTS)/6_final.odb --out $(FILL_TIMING)/$(PFB_LEVEL) || status=1; \
-	python3 scripts/fill_timing.py --config signoff/$(TOP_LEVEL).toml --run $(TOP_SIGNOFF) \
-	  --database $(TOP_CHECK_RESULTS)/6_final.odb --out $(FILL_TIMING)/$(TOP_LEVEL) || status=1; \
+	$(MAKE) --no-print-directory fill-timing-pfb || status=1; \
+	$(MAKE) --no-print-directory fill-timing-top || status=1; \
 	exit $$status
+
+fill-timing-pfb:
+	python3 scripts/fill_timing.py --config signoff/$(PFB_LEVEL).toml --run $(PFB_SIGNOFF) \
+	  --database $(PFB_CHECK_RESULTS)/6_final.odb --out $(FILL_TIMING)/$(PFB_LEVEL)
+
+fill-timing-top:
+	python3 scripts/fill_timing.py --config signoff/$(TOP_LEVEL).toml --run $(TOP_SIGNOFF) \
+	  --database $(TOP_CHECK_RESULTS)/6_final.odb --out $(FILL_TIMING)/$(TOP_LEVEL)
 
 # The kit's density deck on the top's GDS. Windows over the process
 # monitor's keep-out are reported and not judged, and the global figures

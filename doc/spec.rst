@@ -690,6 +690,9 @@ Step              Content
 straps (top)      TopMetal2 straps narrowed from 24 um to 16 um on their
                   centre lines, TopVia2 arrays rebuilt to fit
 spare cells       groups of spare cells on free row sites (section 11.1)
+timing repair     sizing, buffers and hold delay cells against the fill's
+                  added capacitance and the kit's Liberty (section 11.3),
+                  before any decap takes a free site
 decaps            every free row site filled with ``sg13g2_decap_8`` or
                   ``sg13g2_decap_4`` where no routed Metal1 lies within
                   0.3 um of the decap's own Metal1, else with filler cells
@@ -773,6 +776,19 @@ setup at the slow corner 2.0 um on their own layer, and both 0.5 um on
 the layers above and below. The top draws no fill over a partition, in
 the keep-out or in an SRAM's obstruction, and no TopMetal2 fill, because
 its straps give that layer its density.
+
+Before the decaps take the free sites, a timing repair (flow/fill/
+repair_fill.tcl) reads the start database's extraction under the kit's
+standard-cell Liberty (revision 0.1.4), the worse of the two revisions
+that flat timing judges. For setup at the slow corner it scales the
+capacitance by 1.15 on top of sign-off's 1.12, for the fill (run record
+fill_measure_1, section 1: +13.4% at 0.42 um), and sizes cells up until
+setup holds by 0.05 ns. A driver on a path still within 0.05 ns whose
+output slew exceeds 0.5 ns gets a ``sg13g2_buf_8`` beside it. For hold at
+the fast corner, without fill, delay cells are added until hold holds by
+0.02 ns, but none that breaks setup. Cells are only added or resized; no
+cell is removed and no pin swapped, only the new and resized cells may
+move, and only their nets are routed again.
 
 Sign-off's extraction leaves fill out. Timing with fill is therefore
 judged by the project's fill timing check (scripts/fill_timing.py), on

@@ -23,7 +23,7 @@ recording() {
     esac
 }
 mkdir -p "$checks"
-rm -f "$status"
+rm -f "$status" "$checks/signoff-pfb-fill.done"
 git rev-parse --short=12 HEAD > "$checks/signoff.commit"
 if [ -n "$(git status --porcelain --untracked-files=no)" ]; then
     sed -i 's/$/+modified/' "$checks/signoff.commit"
@@ -59,6 +59,8 @@ partition_fill() {
     step build-pfb-fill make --no-print-directory SIGNOFF_CORES=4 build-pfb-fill || return
     step signoff-pfb-fill signoff run signoff/bfn_pfb_fill.toml -j 3 $(recording bfn_pfb_fill) \
         --out build/signoff/bfn_pfb_fill
+    touch "$checks/signoff-pfb-fill.done"
+    step fill-timing-pfb make --no-print-directory fill-timing-pfb
     step em-pfb make --no-print-directory em-pfb
     step antenna-pfb make --no-print-directory antenna-pfb
 }
@@ -90,14 +92,19 @@ step signoff-eco signoff run signoff/bfn_top_eco.toml -j 2 $(recording bfn_top_e
 while [ ! -f build/pfb/views_fill/READY ] && kill -0 $fill 2> /dev/null; do
     sleep 60
 done
-step build-top-fill make --no-print-directory build-top-fill
+step build-top-fill make --no-print-directory build-top-fill-layout
 
-# The long checks of the filled top run beside its sign-off
+# The views, the clock slew and the long checks of the filled top run
+# beside its sign-off
+step views-top-fill make --no-print-directory NUM_CORES=4 views-top-fill clock-slew-top-fill & views=$!
 step antenna-top make --no-print-directory antenna-top & antenna=$!
 step density-top make --no-print-directory density-top & density=$!
 (for check in scan-sim netlist-sim; do step "$check" make --no-print-directory "$check"; done) & simulation=$!
 
-wait $fill
+# The filled top's lvs reads the filled partition's sign-off
+while [ ! -f "$checks/signoff-pfb-fill.done" ] && kill -0 $fill 2> /dev/null; do
+    sleep 60
+done
 step signoff-top-fill signoff run signoff/bfn_top_fill.toml -j 4 $(recording bfn_top_fill) \
     --out build/signoff/bfn_top_fill
 for check in column-path tm2-top channels-top; do
@@ -108,11 +115,13 @@ done
 # Checks on both fill levels' sign-off runs
 # ----------------------------------------------------------------------------
 
-wait $early $top $top_eco
-for check in em-top grid-report fill-timing flat-timing view-arcs clock-arrival; do
+# Flat timing reads the fill timing check's extractions of both levels
+wait $early $top $top_eco $fill $views
+(for check in fill-timing-top flat-timing; do step "$check" env FLAT_JOBS=6 make --no-print-directory "$check"; done) & timing=$!
+for check in em-top grid-report view-arcs clock-arrival; do
     step "$check" make --no-print-directory "$check"
 done
-wait $antenna $density $simulation
+wait $timing $antenna $density $simulation
 
 echo
 cat "$status"
