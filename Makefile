@@ -757,7 +757,7 @@ GRID_REPORT = $(CHECKS)/grid_report
 .PHONY: grid-report
 grid-report:
 	python3 scripts/grid_report.py --top-run $(TOP_SIGNOFF) --pfb-run $(PFB_SIGNOFF) \
-	  --top-odb $(TOP_CHECK_RESULTS)/6_final.odb --pfb-odb $(PFB_RESULTS)/6_final.odb \
+	  --top-odb $(TOP_CHECK_RESULTS)/6_final.odb --pfb-odb $(PFB_CHECK_RESULTS)/6_final.odb \
 	  --top-config signoff/$(TOP_LEVEL).toml --out $(GRID_REPORT)
 
 # Views of both levels from the databases that make signoff built, with a

@@ -97,8 +97,9 @@ step build-top-fill make --no-print-directory build-top-fill-layout
 # The views, the clock slew and the long checks of the filled top run
 # beside its sign-off
 step views-top-fill make --no-print-directory NUM_CORES=4 views-top-fill clock-slew-top-fill & views=$!
-step antenna-top make --no-print-directory antenna-top & antenna=$!
-step density-top make --no-print-directory density-top & density=$!
+# The two KLayout decks on the top's GDS take up to 15 GB each beside the
+# sign-off's 20 GB, so they run one after the other
+(for check in antenna-top density-top; do step "$check" make --no-print-directory "$check"; done) & decks=$!
 (for check in scan-sim netlist-sim; do step "$check" make --no-print-directory "$check"; done) & simulation=$!
 
 # The filled top's lvs reads the filled partition's sign-off
@@ -117,11 +118,11 @@ done
 
 # Flat timing reads the fill timing check's extractions of both levels
 wait $early $top $top_eco $fill $views
-(for check in fill-timing-top flat-timing; do step "$check" env FLAT_JOBS=6 make --no-print-directory "$check"; done) & timing=$!
+(for check in fill-timing-top flat-timing; do step "$check" make --no-print-directory "$check"; done) & timing=$!
 for check in em-top grid-report view-arcs clock-arrival; do
     step "$check" make --no-print-directory "$check"
 done
-wait $timing $antenna $density $simulation
+wait $timing $decks $simulation
 
 echo
 cat "$status"
