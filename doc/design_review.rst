@@ -199,8 +199,12 @@ following table.
      - Fill, extraction and timing form a loop: quiet nets (clock nets and
        nets within 0.3 ns of failing setup) keep fill at a distance, and a
        miss is repaired at its cause before the fill is drawn again. Only
-       the last pass is signed off.
-     - the fill levels' run records, slack before and after fill
+       the last pass is signed off. The repair is a stage ahead of the
+       decaps that sizes, buffers and adds hold delay under the kit's
+       Liberty with 1.15 times the capacitance for the fill
+       (specification, section 11.3).
+     - the fill levels' run records (pfb_fill_2, top_fill_2), slack before
+       and after fill
    * - R13
      - Grounding all fill also slows the capture clock, which credits
        setup on paths into the hub, and slows data wires, which hides

@@ -387,23 +387,26 @@ fill (specification, section 11): decap cells on every free row site
 where no routed Metal1 conflicts, metal fill on Metal1 to Metal5 and
 TopMetal1 in the database, and Activ and GatPoly fill in each level's GDS
 top cell. The top has no TopMetal2 fill, because its straps, narrowed to
-16 um a net, give that layer its density. The densities of the partition
-are given in the following table in percent, from its sign-off run's
-density deck and the fill generator's count (run record pfb_fill_1).
+16 um a net, give that layer its density. The global densities of both
+levels are given in the following table in percent: the partition's from
+its sign-off run's density deck (run record pfb_fill_2), the top's from
+the project's density check over the die less the keep-out, with the
+lowest window clear of the keep-out (run record top_fill_2).
 
-==========  ===========  ===========  ============  ==============
-Layer       Rule         Release 1.1  ``bfn_pfb_fill``  lowest window
-==========  ===========  ===========  ============  ==============
-Activ       35 to 55     32.9         41.8          41.2
-GatPoly     15 min       18.8         25.0          22.6
-Metal1      35 to 60     28.0         42.5          41.6
-Metal2      35 to 60      9.4         37.1          31.2
-Metal3      35 to 60     13.0         38.3          32.8
-Metal4      35 to 60      7.4         46.3          44.3
-Metal5      35 to 60     15.5         49.9          49.6
-TopMetal1   25 to 70     18.4         41.6          41.1
-TopMetal2   25 to 70      0.0          0.0           0.0
-==========  ===========  ===========  ============  ==============
+==========  ===========  ===========  ================  ================  ==============
+Layer       Rule         Release 1.1  ``bfn_pfb_fill``  ``bfn_top_fill``  top, lowest
+            (global)     partition                                        window
+==========  ===========  ===========  ================  ================  ==============
+Activ       35 to 55     32.9         41.8              43.9              42.0
+GatPoly     15 min       18.8         24.9              27.9              22.6
+Metal1      35 to 60     28.0         42.5              44.3              41.2
+Metal2      35 to 60      9.4         37.1              44.2              30.4
+Metal3      35 to 60     13.0         38.3              44.1              32.3
+Metal4      35 to 60      7.4         46.5              47.8              44.0
+Metal5      35 to 60     15.5         49.9              50.1              48.4
+TopMetal1   25 to 70     18.4         41.7              48.3              41.6
+TopMetal2   25 to 70      0.0          0.0              53.4              52.1
+==========  ===========  ===========  ================  ================  ==============
 
 The partition has no TopMetal2, which is the top's layer over it, so its
 TM2.c stands open at the partition alone. The chip must meet the density
@@ -417,9 +420,15 @@ VSS on the late side of each check and left out on the early side. The
 chip must add no fill inside the block's outline, and its own fill around
 the block must keep the kit's spacing to the block's edge metal. The
 margin that is left on top of the fill is the capacitance scale of the
-fill extraction at which setup first fails: 1.04 at the partition (setup
-+0.123 ns and hold +0.037 ns with fill, against +0.168 ns and +0.048 ns
-without, run record pfb_fill_1).
+fill extraction at which setup first fails. At both levels setup still
+holds at 1.10 times: the partition has setup +0.215 ns and hold +0.044 ns
+with fill (+0.271 ns and +0.057 ns without, run record pfb_fill_2), the
+top +0.200 ns and +0.096 ns (+0.226 ns and +0.096 ns, run record
+top_fill_2). Flat timing with fill under the kit's Liberty (revision
+0.1.4) leaves 0.003 ns of hold at the partition's input ports at the fast
+corner and 0.047 ns of setup at the top, so the chip's own fill must keep
+its spacing to the block's edge and add no capacitance to the block's
+port nets beyond the port loads of the specification.
 
 The spare cells lie in 26 groups in each partition and 14 in the top, of
 2 flops, 4 NAND2, 4 NOR2, 4 inverters, 2 MUX2, 2 XOR2 and 2 buffers
@@ -452,8 +461,16 @@ Top-level drop                              each partition as its abstract with 
 10 Open items
 =============
 
-The sign-off record has no open item. The items that integration must
-still check are given in the following table.
+The sign-off record of release 1.1 has no open item. The fill levels of
+release 1.2 are open in sign-off on the partition's TopMetal2 density
+alone and on what follows from it at the top (signoff/pending): the
+partition has no TopMetal2 of its own, so TM2.c fails at the partition.
+Sign-off at the top takes the partition's GDS as clean only from a
+passing run of the partition, so its drc checks the partitions inside
+(and flags the kit's SRAM layout there) and its lvs cannot compare them.
+The partition's own drc (every other rule) and lvs passed on the same GDS
+(run records pfb_fill_2 and top_fill_2). The items that integration must still
+check are given in the following table.
 
 ====================  ==================================================================
 Item                  What remains

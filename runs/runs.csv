@@ -102,3 +102,6 @@ ci_9f8f420,all,ci,,,,,,,clean-clone .ci/run with an empty HOME: passed in 1221 s
 fill_measure_1,both,density,,,,,,,kit's density deck on the 1.1 GDS (partition 40 markers; top 391 and TopMetal2 70.04%); sign-off's extraction ignores dbFill (51944 nets unchanged); clearance 0.42/1.0/2.0 um on the partition
 pfb_fill_1,bfn_pfb_fill,signoff,0.123,0.000,0.037,,1,1010160,fill level of the partition: SIGNOFF OPEN on TM2.c only (pending); 650 cells added 327 nets rerouted; slack with fill from the fill timing check (sign-off without fill +0.168/+0.048); Metal2 to Metal5 37 to 50%
 top_fill_1,bfn_top_fill,fill,0.044,0.000,0.083,,,,fill level of the top built on pfb_fill_1's views; setup with fill +0.044 ns under 0.1.3 and -0.120 ns under 0.1.4 in flat timing (pending); sign-off run partial and unfinished at landing
+pfb_fill_2,bfn_pfb_fill,signoff,0.215,0.000,0.044,,1,1011460,fill level of the partition with the timing repair ahead of the decaps (72 cells added 14 resized); SIGNOFF OPEN on TM2.c only (pending); slack with fill from the fill timing check (sign-off without fill +0.271/+0.057); flat timing with fill passes both revisions (0.1.4 setup +0.120 hold +0.003)
+top_fill_2,bfn_top_fill,signoff,0.200,0.000,0.096,,7168,473938,fill level of the top rebuilt with narrowed supply pins and the timing repair on pfb_fill_2's views; TopMetal2 53.44% and density check PASS; flat timing with fill PASS (setup +0.047 hold +0.003); SIGNOFF FAIL on drc and lvs inside the partitions that follow from the partition's open TM2.c (now pending); view-arcs fails at both fill levels (pending)
+ci_98d10ed,all,ci,,,,,,,clean-clone .ci/run with an empty HOME: passed in 613 s beside the top fill level's sign-off

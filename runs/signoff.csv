@@ -13,18 +13,18 @@ bfn_pfb,synth_cells,37213
 bfn_pfb,timed_endpoints,51471
 bfn_pfb,wire_length_um,1.94001e+06
 bfn_pfb_fill,bench_cycles_per_beam_set,9
-bfn_pfb_fill,cell_area_um2,1.01016e+06
+bfn_pfb_fill,cell_area_um2,1.01146e+06
 bfn_pfb_fill,core_area_um2,2.01047e+06
 bfn_pfb_fill,die_area_um2,2.04805e+06
 bfn_pfb_fill,excepted_endpoints,0
 bfn_pfb_fill,exceptions,4
-bfn_pfb_fill,hold_slack_ns,0.048181
+bfn_pfb_fill,hold_slack_ns,0.056504
 bfn_pfb_fill,period_ns,7.233
-bfn_pfb_fill,power_mw,59.6262
-bfn_pfb_fill,setup_slack_ns,0.168387
+bfn_pfb_fill,power_mw,59.6447
+bfn_pfb_fill,setup_slack_ns,0.270653
 bfn_pfb_fill,synth_cells,37213
 bfn_pfb_fill,timed_endpoints,51471
-bfn_pfb_fill,wire_length_um,1.94695e+06
+bfn_pfb_fill,wire_length_um,1.94778e+06
 bfn_top,bench_cycles_per_beam_set,9
 bfn_top,cell_area_um2,469639
 bfn_top,core_area_um2,1.39743e+07
@@ -53,3 +53,17 @@ bfn_top_eco,setup_slack_ns,0.219193
 bfn_top_eco,synth_cells,19380
 bfn_top_eco,timed_endpoints,24048
 bfn_top_eco,wire_length_um,2.3769e+06
+bfn_top_fill,bench_cycles_per_beam_set,9
+bfn_top_fill,cell_area_um2,473938
+bfn_top_fill,core_area_um2,1.39743e+07
+bfn_top_fill,die_area_um2,1.49609e+07
+bfn_top_fill,excepted_endpoints,1828
+bfn_top_fill,exceptions,14
+bfn_top_fill,hold_slack_ns,0.09626
+bfn_top_fill,max_delays_ns,7
+bfn_top_fill,period_ns,7.233
+bfn_top_fill,power_mw,293.989
+bfn_top_fill,setup_slack_ns,0.225662
+bfn_top_fill,synth_cells,19380
+bfn_top_fill,timed_endpoints,24048
+bfn_top_fill,wire_length_um,2.37935e+06

@@ -97,13 +97,25 @@ The measurements that set the fill are in `runs/fill_measure_1.rst`.
 Sign-off's extraction leaves fill in the database out, so timing with
 fill is the project's fill timing check (`make fill-timing`), and the
 top's density is the project's density check (`make density-top`),
-because three of the deck's windows lie wholly in the empty keep-out. The
-partition's fill level is recorded in `runs/pfb_fill_1.rst`: Metal2 to
-Metal5 from 9 to 15% to 37 to 50%, setup +0.123 ns and hold +0.037 ns
-with fill. Its TopMetal2 density stays open (`signoff/pending`), because
-that layer is the top's grid over it. The whole run of the five levels
-and the hand-off of the fill levels have not been run yet, and release
-1.1 stays the signed-off release.
+because three of the deck's windows lie wholly in the empty keep-out. A
+timing repair ahead of the decaps sizes, buffers and adds hold delay
+under the kit's Liberty with the fill's capacitance
+(`flow/fill/repair_fill.tcl`). The development builds of both levels are
+recorded in `runs/pfb_fill_2.rst` and `runs/top_fill_2.rst`: Metal2 to
+Metal5 from 6 to 16% to 37 to 50%, TopMetal2 at the top from 78.8% to
+53.4% less the keep-out, setup with fill +0.215 ns at the partition and
++0.200 ns at the top, and flat timing with fill met under both Liberty
+revisions (worst setup +0.047 ns, hold +0.003 ns). The partition's
+TopMetal2 density stays open (`signoff/pending`), because that layer is
+the top's grid over it, so `bfn_pfb_fill` is SIGNOFF OPEN. Sign-off takes
+a partition's GDS as clean only from a passing run of the partition, so
+`bfn_top_fill`'s drc flags the kit's SRAM layout inside the partitions
+and its lvs cannot compare them (both pending, run record top_fill_2),
+and the top is not signed off either. The view-arcs check fails at both
+fill levels, whose slow and typical views see the fill while sign-off's
+slack does not (pending). The whole run
+of the five levels from a clean clone and the hand-off of the fill levels
+have not been run yet, and release 1.1 stays the signed-off release.
 
 ## Use
 
