@@ -266,8 +266,22 @@ with its fill in an 80 x 48 um window of the top's logic is
 runs/top_fill_metal3.png (blue: wires, grey: fill), made by
 scripts/fill_picture.py from the level's final GDS.
 
+``make handoff`` collected the fill levels' views from these runs:
+
+.. code-block:: text
+
+   handoff: PASS, 27 files in build/handoff (MANIFEST.tsv), commit fe6997157a23
+
+The manifest names the levels and their verdicts (``bfn_pfb_fill OPEN,
+bfn_top_fill FAIL; release 1.2``), the GDS with fill, the views, the
+netlists with the spares, the SDC by mode, and SPEF per corner from the
+fill timing check's extraction with the fill tied to VSS. Its commit is
+stale: the hand-off reads the commit that ``make signoff`` writes at its
+start, and the development build was last made by make_signoff_8's run of
+fe69971. Only a hand-off after ``make signoff`` names the right commit.
+
 Not run in this record: ``make signoff`` from a clean clone, which builds
 all five levels at fixed thread counts (this level was built at 6 and 8
-threads in the development build), the hand-off of the fill levels, the
-four-state and SRAM probe runs (on the RTL, which the fill levels leave
-as it is), and a sign-off run with the pending items listed.
+threads in the development build), the four-state and SRAM probe runs (on
+the RTL, which the fill levels leave as it is), and a sign-off run with
+the pending items listed.

@@ -94,12 +94,9 @@ while [ ! -f build/pfb/views_fill/READY ] && kill -0 $fill 2> /dev/null; do
 done
 step build-top-fill make --no-print-directory build-top-fill-layout
 
-# The views, the clock slew and the long checks of the filled top run
-# beside its sign-off
+# The views, the clock slew and the netlist simulations of the filled top
+# run beside its sign-off
 step views-top-fill make --no-print-directory NUM_CORES=4 views-top-fill clock-slew-top-fill & views=$!
-# The two KLayout decks on the top's GDS take up to 15 GB each beside the
-# sign-off's 20 GB, so they run one after the other
-(for check in antenna-top density-top; do step "$check" make --no-print-directory "$check"; done) & decks=$!
 (for check in scan-sim netlist-sim; do step "$check" make --no-print-directory "$check"; done) & simulation=$!
 
 # The filled top's lvs reads the filled partition's sign-off
@@ -116,13 +113,18 @@ done
 # Checks on both fill levels' sign-off runs
 # ----------------------------------------------------------------------------
 
-# Flat timing reads the fill timing check's extractions of both levels
+# The two KLayout decks on the top's GDS take 6 and 14 GB, and the
+# sign-off's drc of the filled top 24 GB beside its own 12 GB, so the decks
+# start once that sign-off has ended. Flat timing reads the fill timing
+# check's extractions of both levels.
+step antenna-top make --no-print-directory antenna-top & antenna=$!
+step density-top make --no-print-directory density-top & density=$!
 wait $early $top $top_eco $fill $views
 (for check in fill-timing-top flat-timing; do step "$check" make --no-print-directory "$check"; done) & timing=$!
 for check in em-top grid-report view-arcs clock-arrival; do
     step "$check" make --no-print-directory "$check"
 done
-wait $timing $decks $simulation
+wait $timing $antenna $density $simulation
 
 echo
 cat "$status"
