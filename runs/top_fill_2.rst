@@ -210,8 +210,18 @@ boxes: all 7,168 markers lie inside the 12 SRAMs of the four partitions
 shapes of the kit's SRAM layout that are off the 5 nm grid and stand in
 release 1.1's GDS as well. lvs found no open and no short at the top and
 passed every macro's edge, but cannot compare inside the partitions. Both
-items and the partition's TM2.c are in signoff/pending, so that a run
-with them listed ends OPEN; this run started before they were listed.
+items and the partition's TM2.c are in signoff/pending; this run started
+before they were listed.
+
+A second run on the same layout with the items listed (``-j 5``, without
+``--record``) gave ``OPEN lvs 12 of 13 items passed`` with the pending
+reason, so the list covers lvs. Its drc ended in ``ERROR ... klayout
+exited with -9``: the kernel killed a tile of the deck at 19.4 GB for
+memory, beside two other KLayout processes and the tool's own 12 GB, with
+nothing else running. The run was stopped there, so whether the list
+covers drc is not shown. ``make signoff`` runs this level at ``-j 4``, as
+in the first run, whose drc finished, and starts the top's two other
+KLayout decks only after it.
 
 8 Before and after
 ==================
@@ -283,5 +293,5 @@ fe69971. Only a hand-off after ``make signoff`` names the right commit.
 Not run in this record: ``make signoff`` from a clean clone, which builds
 all five levels at fixed thread counts (this level was built at 6 and 8
 threads in the development build), the four-state and SRAM probe runs (on
-the RTL, which the fill levels leave as it is), and a sign-off run with
-the pending items listed.
+the RTL, which the fill levels leave as it is), and a whole sign-off run
+with the pending items listed (section 7).
