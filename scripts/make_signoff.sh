@@ -114,8 +114,8 @@ done
 # ----------------------------------------------------------------------------
 
 # The two KLayout decks on the top's GDS take 6 and 14 GB, and the
-# sign-off's drc of the filled top 24 GB beside its own 12 GB, so the decks
-# start once that sign-off has ended. Flat timing reads the fill timing
+# sign-off's drc of the filled top runs tiles of 8 to 19 GB beside its own
+# 12 GB (run top_fill_2), so the decks start once that sign-off has ended. Flat timing reads the fill timing
 # check's extractions of both levels.
 step antenna-top make --no-print-directory antenna-top & antenna=$!
 step density-top make --no-print-directory density-top & density=$!
