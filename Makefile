@@ -349,10 +349,12 @@ ODB_PYTHON       = openroad -python -no_init -exit
 
 # The fill generator reads a stream of the database with the decaps, made
 # as do-gds makes 6_final.gds. The flow's klayout.lyt finds its LEFs from
-# the DEF's folder, so the DEF is written beside 6_final's.
+# the DEF's folder, so the DEF is written beside 6_final's. The variant's
+# klayout.lyt is made first, since a clean build has none yet.
 define stream_decaps
 	FILL_IN_ODB=$(1)/6_0_decaps.odb FILL_OUT_DEF=$(1)/6_0_decaps.def \
 	  openroad -no_init -exit flow/fill/write_def.tcl
+	$(2) "$$($(2) print-OBJECTS_DIR | sed -n 's/^OBJECTS_DIR: //p')/klayout.lyt"
 	cd $(1) && GDS_ALLOW_EMPTY="$$($(2) print-GDS_ALLOW_EMPTY | sed -n 's/^GDS_ALLOW_EMPTY: //p')" \
 	  klayout -zz -rd design_name=$(3) -rd in_def=6_0_decaps.def \
 	  -rd in_files="$$($(2) print-GDSOAS_FILES | sed -n 's/^GDSOAS_FILES: //p')" \
