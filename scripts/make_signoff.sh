@@ -80,19 +80,20 @@ partition_checks & early=$!
 step build-top make --no-print-directory build-top
 step build-eco make --no-print-directory build-eco
 
+# The filled top needs the filled partition's views, which build-pfb-fill
+# writes before that level's sign-off. Its layout is built while the
+# partition's sign-off runs.
+while [ ! -f build/pfb/views_fill/READY ] && kill -0 $fill 2> /dev/null; do
+    sleep 60
+done
+step build-top-fill make --no-print-directory build-top-fill-layout
+
 # The tops' LVS takes the partition's GDS as clean only once that
 # partition's own sign-off has passed
 wait $side
 step signoff-top signoff run signoff/bfn_top.toml -j 2 $(recording bfn_top) --out build/signoff/bfn_top & top=$!
 step signoff-eco signoff run signoff/bfn_top_eco.toml -j 2 $(recording bfn_top_eco) \
     --out build/signoff/bfn_top_eco & top_eco=$!
-
-# The filled top needs the filled partition's views, which build-pfb-fill
-# writes before that level's sign-off
-while [ ! -f build/pfb/views_fill/READY ] && kill -0 $fill 2> /dev/null; do
-    sleep 60
-done
-step build-top-fill make --no-print-directory build-top-fill-layout
 
 # The views, the clock slew and the netlist simulations of the filled top
 # run beside its sign-off
