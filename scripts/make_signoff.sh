@@ -96,11 +96,16 @@ step signoff-eco signoff run signoff/bfn_top_eco.toml -j 2 $(recording bfn_top_e
     --out build/signoff/bfn_top_eco & top_eco=$!
 
 # The views, the clock slew and the netlist simulations of the filled top
-# run beside its sign-off
+# run beside the sign-offs
 step views-top-fill make --no-print-directory NUM_CORES=4 views-top-fill clock-slew-top-fill & views=$!
 (for check in scan-sim netlist-sim; do step "$check" make --no-print-directory "$check"; done) & simulation=$!
 
-# The filled top's lvs reads the filled partition's sign-off
+# The filled top's sign-off checks inside the partitions, whose own
+# sign-off is open: its drc runs tiles of 8 to 19 GB beside the tool's
+# 12 GB (run top_fill_2). Started beside the two other tops' sign-offs, it
+# had the kernel kill signoff-eco for memory (make_signoff_9), so it starts
+# once they have ended. Its lvs reads the filled partition's sign-off.
+wait $top $top_eco
 while [ ! -f "$checks/signoff-pfb-fill.done" ] && kill -0 $fill 2> /dev/null; do
     sleep 60
 done
@@ -114,13 +119,12 @@ done
 # Checks on both fill levels' sign-off runs
 # ----------------------------------------------------------------------------
 
-# The two KLayout decks on the top's GDS take 6 and 14 GB, and the
-# sign-off's drc of the filled top runs tiles of 8 to 19 GB beside its own
-# 12 GB (run top_fill_2), so the decks start once that sign-off has ended. Flat timing reads the fill timing
-# check's extractions of both levels.
+# The two KLayout decks on the top's GDS take 6 and 14 GB, so they start
+# once the filled top's sign-off has ended. Flat timing reads the fill
+# timing check's extractions of both levels.
 step antenna-top make --no-print-directory antenna-top & antenna=$!
 step density-top make --no-print-directory density-top & density=$!
-wait $early $top $top_eco $fill $views
+wait $early $fill $views
 (for check in fill-timing-top flat-timing; do step "$check" make --no-print-directory "$check"; done) & timing=$!
 for check in em-top grid-report view-arcs clock-arrival; do
     step "$check" make --no-print-directory "$check"
