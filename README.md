@@ -113,9 +113,14 @@ a partition's GDS as clean only from a passing run of the partition, so
 and its lvs cannot compare them (both pending, run record top_fill_2),
 and the top is not signed off either. The view-arcs check fails at both
 fill levels, whose slow and typical views see the fill while sign-off's
-slack does not (pending). The whole run
-of the five levels from a clean clone and the hand-off of the fill levels
-have not been run yet, and release 1.1 stays the signed-off release.
+slack does not (pending). A first `make signoff` of the five levels
+from a clean clone (`runs/make_signoff_9.rst`) stopped in the filled
+partition's build, which had never run from an empty build folder; once
+fixed, the resumed run rebuilt both fill levels identically to the
+development builds, and it showed that the filled top's sign-off needs
+the machine's memory to itself. The whole run from a clean clone of the
+release commit and the hand-off after it have not been made yet, and
+release 1.1 stays the signed-off release.
 
 ## Use
 
@@ -157,7 +162,8 @@ side by side. SIGNOFF_RECORD names the levels whose sign-off writes
 `runs/signoff.csv` (`bfn_pfb`, `bfn_top`, `bfn_top_eco`, `bfn_pfb_fill`,
 `bfn_top_fill`, or `1` for all); a level not named is checked against the
 recorded figures. The three-level run of release 1.1 took 4 h 38 min at 8
-threads (make_signoff_8). The five-level run has not been made yet.
+threads (make_signoff_8). The five-level run has not been made whole
+yet; by the steps' times in make_signoff_9 it takes about 5 h 30 min.
 
     make handoff
 
