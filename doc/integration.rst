@@ -320,20 +320,26 @@ from the package to the landings is not part of these figures.
 The hand-off views are built by ``make signoff`` and gathered by ``make
 handoff`` into build/handoff with a manifest (file, size, SHA-256,
 producing run and commit). The target stops if a view is missing, older
-than the database it comes from, or not the one that sign-off read. The
-top's views come from the ECO level ``bfn_top_eco`` of release 1.1, which
-the manifest names. The views are listed in the following table.
+than the database it comes from, or not the one that sign-off read. In
+release 1.2 the views come from the fill levels ``bfn_pfb_fill`` and
+``bfn_top_fill``, which the manifest names (``TOP_LEVEL=bfn_top_eco`` takes
+those of release 1.1). The views are listed in the following table.
 
 ================================  ===============================================================
 File                              Made by
 ================================  ===============================================================
-``bfn_top.gds``, ``bfn_pfb.gds``  the flow's final stage (the top's after the TDO enable ECO)
-``bfn_top.lef``                   flow/top/abstract.tcl in ``make views-eco``
-``bfn_pfb.lef``                   flow/pfb/views.tcl in ``make views-pfb``
+``bfn_top.gds``, ``bfn_pfb.gds``  the fill levels' final stage with the Activ and GatPoly fill
+                                  (scripts/feol_fill.py)
+``bfn_top.lef``                   flow/top/abstract.tcl in ``make views-top-fill``
+``bfn_pfb.lef``                   flow/pfb/views.tcl in ``make views-pfb-fill``; its pins are
+                                  those of the 1.0.1 partition
 ``*_slow/typ/fast.lib``           write_timing_model on the final database, one corner a session
-                                  (flow/top/views.tcl, flow/pfb/views.tcl)
-``bfn_top.v``, ``bfn_pfb.v``      final netlists of the flow
-``*_slow.spef``, ``*_fast.spef``  sign-off's extraction of each level
+                                  (flow/top/views.tcl, flow/pfb/views.tcl); slow and typical
+                                  from the extraction with the fill tied to VSS, fast from the
+                                  one without fill, the worse case for hold
+``bfn_top.v``, ``bfn_pfb.v``      final netlists of the fill levels, with the spare cells
+``*_slow.spef``, ``*_fast.spef``  the fill timing check's extraction with the fill tied to VSS
+                                  (``make fill-timing``); at release 1.1, sign-off's
 ``*_func/mbist/shift.sdc``        write_sdc after each level's SDC was read for the mode
 ``grid_report.*``                 scripts/grid_report.py on both sign-off runs
 ``netlist_sim/*.log``             BIST and TAP runs of the final netlists (``make netlist-sim``)

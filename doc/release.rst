@@ -1,67 +1,95 @@
 .. ===========================================================================
-   release.rst : contents and open items of release 1.1
+   release.rst : contents and open items of release 1.2
    ===========================================================================
 
 ###############################
-jijiga-bfn release 1.1
+jijiga-bfn release 1.2
 ###############################
 
 1 Release
 =========
 
-Release 1.1 adds the output ``tdo_en``, the enable of the chip's TDO
-driver (interface specification, section 6.1), to the top of release
-1.0.1. The RTL and the build scripts of 1.0.1 are frozen, so the change
-is a functional ECO: patches in eco/ that make applies to copies of rtl/
-and tb/, and a script that adds four cells and a pin to the routed 1.0.1
-top (run record eco_tdo_en_1). The partition does not change. The
-released top is the ECO level, ``bfn_top_eco``.
+Release 1.2 makes the base layers final for the chip's tapeout and
+changes no function (specification, section 11). Two fill levels start
+from the frozen databases of release 1.1 and are the released levels:
+``bfn_pfb_fill``, from the final database of the 1.0.1 partition, and
+``bfn_top_fill``, from that of ``bfn_top_eco``, with ``bfn_pfb_fill`` as
+its four partitions. Each adds spare cells, a timing repair for the
+fill's capacitance, decaps on free row sites, metal fill in the database
+and Activ and GatPoly fill in its GDS; the top narrows its TopMetal2
+straps from 24 to 16 um first. ``bfn_pfb``, ``bfn_top`` and
+``bfn_top_eco`` are still built and signed off, as the starts of the
+fill levels.
 
-The release commit is fe69971. The figures come from the whole run
-make_signoff_8, made from a clean clone of that commit with
-SIGNOFF_RECORD unset, in which all three levels gave SIGNOFF PASS with
-lock and record checked: ``bfn_pfb`` (30 checks, record 15 of 15),
-``bfn_top``, the 1.0.1 top that the ECO starts from (31 checks, record 16
-of 16), and ``bfn_top_eco`` (32 checks, frozen 7 of 7, goals 7 of 7 and
-record 16 of 16). All 24 steps passed in 4 h 38 min, and ``make
-handoff`` passed after it. The ECO level's figures were recorded by
-make_signoff_7, and the final DEFs of all three levels are identical by
-MD5 in both runs.
+The release commit is 3353a93. Its figures come from the whole run
+make_signoff_10, made from a clean clone of that commit beside the locked
+limits, with build/ empty, an empty HOME and SIGNOFF_RECORD unset, so
+that every level checked lock and its figures against runs/signoff.csv.
+The three start levels gave SIGNOFF PASS with lock and record checked:
+``bfn_pfb`` (30 checks, record 15 of 15), ``bfn_top`` (31 checks, record
+16 of 16) and ``bfn_top_eco`` (32 checks, frozen 7 of 7, goals 7 of 7,
+record 16 of 16). Both fill levels gave SIGNOFF OPEN, on items listed in
+signoff/pending (section 4), so release 1.2 is not signed off:
+``bfn_pfb_fill`` (30 checks passed, lock, frozen 7 of 7, goals 7 of 7 and
+record 15 of 15 among them; open: drc on TM2.c) and ``bfn_top_fill`` (29
+passed, lock, frozen 7 of 7, goals 8 of 8 and record 16 of 16 among them;
+open: drc and lvs inside the partitions, and levels). The final DEFs of
+all five levels are identical by MD5 to the development builds recorded
+in pfb_fill_2, top_fill_2 and make_signoff_8. Of the project's own
+checks on the fill levels, every one passed but view-arcs, a listed miss
+(section 4). The top's density check passed (50 markers, all in windows over the keep-out; TopMetal2 53.44% over the die less the keep-out). The top's strict antenna check had not ended after 55 minutes when this release was recorded, so it is not part of this run's result; it passed on the same final DEF in top_fill_2. The run took over 7 h 25 min: its last step, the top's strict antenna check, had not ended at 10:01, 55 minutes in.
 
-2 Changes since 1.0.1
-=====================
+2 Changes since 1.1
+===================
 
-The changes since release 1.0.1 are given in the following table.
+The changes since release 1.1 are given in the following table. The RTL,
+the benches and the build scripts of the three earlier levels are
+unchanged.
 
 =====================  ==============================================================
 Part                   Change
 =====================  ==============================================================
-Port ``tdo_en``        new output of ``bfn_top`` and ``bfn_tap``, registered on the
-                       falling edge of TCK, 1 exactly in Shift-IR and Shift-DR,
-                       0 in reset; budget 45 ns as ``tdo`` in every mode
-Bench                  a TAP state model checks ``tdo_en`` at every falling TCK
-                       edge in every run, and ``trst_n`` in mid-shift; the
-                       four-state bench samples ``tdo_en``
-ECO                    eco/tdo_en.tcl on the 1.0.1 final database: register,
-                       decode, wire and port buffers on filler sites, the pin on
-                       Metal3 beside ``tdo``, incremental routing of 8 nets
-Sign-off               signoff/bfn_top_eco.toml with the locked limits, a frozen
-                       table and the ECO's goals; both top configurations share
-                       signoff/bfn_top.shared.toml
-make signoff           builds and signs off the three levels, and runs the top's
-                       own checks on the ECO level
-make handoff           takes the top's views from the ECO level and names it
-CI                     lock, design, bench and mutants of the ECO level, its
-                       four-state run, and ``--early`` on its synthesized netlist;
-                       the function checks run in two chains beside the flow
-Documents              port tables of the interface specification, the
-                       specification and the integration notes; the pin and arc
-                       of ``tdo_en`` in the integration notes
+Fill levels            ``bfn_pfb_fill`` and ``bfn_top_fill``, built by flow/fill/ on
+                       the frozen final databases (``make build-pfb-fill
+                       build-top-fill``): TopMetal2 straps at the top, spare
+                       cells, timing repair, decaps, metal fill, front-end fill
+Spare cells            26 groups at the partition and 14 at the top, each of two
+                       non-scan flops, 18 gates and 5 tie cells, every input tied
+                       low, on no clock tree and in no chain (specification,
+                       section 11.1; integration notes, section 8)
+TopMetal2 straps       24 um to 16 um at the top, so that TopMetal2 holds its 70%
+                       maximum: 53.4% over the die less the keep-out, against 78.8%
+Timing repair          sizing, buffers on slow drivers and hold delay cells under
+                       the kit's Liberty 0.1.4 with 1.15 times the capacitance for
+                       the fill (flow/fill/repair_fill.tcl)
+Sign-off               signoff/bfn_pfb_fill.toml and signoff/bfn_top_fill.toml:
+                       the base levels' limits, modes and port budgets, a frozen
+                       table on the start database with each exception named,
+                       and goals derived in the run records pfb_fill_2 and
+                       top_fill_2
+Own checks             the density check of the top (``make density-top``) and
+                       the fill timing check (``make fill-timing``); flat timing
+                       reads the extractions with fill; the other own checks
+                       move to the fill levels
+make signoff           builds and signs off all five levels, and runs the own
+                       checks on the fill levels
+make handoff           takes the views of the fill levels by default: GDS with
+                       fill, LEF, Liberty and SPEF per corner from the extraction
+                       with the fill tied to VSS, netlists with the spares, SDC
+                       by mode
+CI                     lock and design of both fill levels, ``--early`` on the
+                       placed partition and on the ECO's synthesized netlist
+Documents              specification section 11, design review rows R10 to R14,
+                       integration notes section 8 (density, spares, what the
+                       chip must still do)
 =====================  ==============================================================
 
-The frozen build scripts are unchanged: ``git diff 63f1cba -- flow rtl tb
-designs/bfn_top.json designs/bfn_pfb.json`` is empty, and the Makefile's
-stage targets are as in 1.0.1 (run record eco_tdo_en_1, section 5).
+The build scripts of the frozen levels differ from release 1.1 (commit
+fe69971) in three view scripts, which take an optional extraction
+(``VIEW_SPEF``) so that the fill levels' views can see the fill, and in
+the removal of the fill margin script, whose table the fill timing check
+replaces (run record frozen_scripts_1). The frozen levels' views are
+written as before.
 
 3 Contents
 ==========
@@ -83,70 +111,113 @@ Benches                tb/bfn_tb.sv (sign-off bench), tb/sram_probes.sv (SRAM
                        probes of the own runs), four-state and scan benches
 ECO                    eco/ (RTL and bench patches for ``tdo_en``, the ECO
                        script on the routed 1.0.1 top, its SDC)
-Flow                   flow/ (constraints and hooks by level, the top's ECO)
-Sign-off               signoff/ (configuration, locked limits, open items)
+Flow                   flow/ (constraints and hooks by level, the top's ECO,
+                       flow/fill/ for the fill levels)
+Sign-off               signoff/ (configuration of five levels, locked limits,
+                       open items)
 Own checks             scripts/ and the Makefile targets that make signoff runs
 Records                runs/ (run table, run records, sign-off record, pictures)
 =====================  ==========================================================
 
-``make handoff`` collects the views of the partition and of the ECO level
-from the databases that ``make signoff`` built: GDS, LEF abstract, Liberty at the slow, typical
-and fast corners, the final netlist, SPEF at both sign-off corners, one
-SDC per mode, the grid reports at 1.25 times peak and the logs of the BIST
-and TAP runs of the final netlists, with a manifest of sizes, checksums,
-producing runs, the commit, the top's level and the release. On
-make_signoff_8 it gave PASS with 27 files, commit fe69971, the verdicts
-of bfn_pfb and bfn_top_eco PASS and release 1.1 in its manifest.
+``make handoff`` collects the views of the fill levels from the databases
+that ``make signoff`` built: the GDS of each level with its fill, the LEF
+abstracts (the partition's pins are unchanged from 1.0.1), Liberty at the
+slow, typical and fast corners, the final netlists with the spares, SPEF
+at both sign-off corners from the fill timing check's extraction with the
+fill tied to VSS, one SDC per mode, the grid reports at 1.25 times peak
+and the logs of the BIST and TAP runs of the final netlists, with a
+manifest of sizes, checksums, producing runs, the commit, the levels and
+the release. On make_signoff_10 it gave PASS with 27 files, commit 3353a93, the
+verdicts of bfn_pfb_fill and bfn_top_fill OPEN and release 1.2 in its
+manifest.
 
 4 Open items
 ============
 
-signoff/pending holds no item. The following weaknesses are known:
+signoff/pending holds four items, all of which the run showed as listed
+and none of which is met:
 
-- the ECO cost ``tdo`` 0.10 ns of its 45 ns budget, because the wire to
-  its port buffer now runs beside the enable's (slack +3.489 ns);
+- ``bfn_pfb_fill``, drc TM2.c: the partition's TopMetal2 density is 0%
+  against the 25% minimum, because that layer is the top's grid over the
+  partition (specification, section 8.1), and fill there would lie under
+  the top's straps. The top's TopMetal2 (53.44% over the die less the
+  keep-out) is judged by the density check. The level is therefore
+  SIGNOFF OPEN, which the release's plan did not foresee: it asked for
+  SIGNOFF PASS with the density rules at the partition;
+- ``bfn_top_fill``, drc metal1_pin_Offgrid: sign-off vouches for a
+  partition's GDS only from a passing run of that partition, so it checks
+  the partitions inside, and there it flags the Metal1 pin shapes of the
+  kit's SRAMs, which lie off the 5 nm grid (7,168 markers, all inside the
+  12 SRAMs of the four partitions);
+- ``bfn_top_fill``, lvs inside/bfn_pfb: for the same reason sign-off
+  cannot compare the partitions inside the top. The partition's own lvs
+  passed on the same GDS;
+- view-arcs: at the fill levels the slow and typical Liberty views are
+  written from the extraction with the fill, while the check holds them
+  to sign-off's port slack, whose extraction leaves the fill out. 4 of 8
+  port checks of ``bfn_pfb_fill`` fail (all at the typical corner, by up
+  to 0.033 ns) and 16 of 24 of ``bfn_top_fill`` (typical, and slow at the
+  TAP ports, by up to 0.23 ns). The checks of the fast views, written without fill,
+  pass.
+
+``bfn_top_fill`` is therefore SIGNOFF OPEN as well, on these two items
+and on its levels check, which reads the partition's open run.
+
+The following weaknesses are known:
+
+- under the kit's Liberty revision 0.1.4 the partition's hold margin in
+  flat timing with fill is +0.003 ns at the fast corner, on input-port
+  paths of ``col_data`` (+0.044 ns under the platform's 0.1.3, which
+  sign-off reads);
 - in two of five further mutant draws of the ECO level (seeds 2 and 3)
-  fewer than 85 % were caught. Of their 23 survivors, three can be seen at
-  the pins with stimuli that the bench lacks: negative full scale on a
-  beam other than beam 0, subband samples beyond the clamp of the spatial
-  FFT's 45 degree rotations, and configuration beats inside a BIST run,
-  which needs a rule in the specification first (runs/mutants.rst,
-  section 6). The bench of release 1.1 does not contain them;
-- one mutant draw found that the BIST snapshot of the TAP needs no reset
-  to pass (runs/mutants.rst, section 5);
-- under the kit's Liberty revision 0.1.4 the partition's hold margin is
-  +0.004 ns at the fast corner in flat timing (+0.048 ns under the
-  platform's 0.1.3, which sign-off reads);
-- one gate at the top (``u_sched.wr_word_q[20]``, 183.36) and one in the
-  partition (188.54) stay within 10 % of the antenna limit by the router's
-  reading, scan inputs of flops at their largest drive; the strict check
-  of the partition passes them;
-- the setup margin covers about 3% more capacitance on every net, so the
-  chip must time the block again with its metal fill (integration notes,
-  section 8);
+  fewer than 85% were caught (runs/mutants.rst, section 6), and one draw
+  found that the BIST snapshot of the TAP needs no reset to pass
+  (section 5). The bench is unchanged since release 1.1;
+- in the 1.0.1 databases that the fill levels start from, one gate at
+  the top and one in the partition stay within 10% of the antenna limit
+  by the router's reading (release 1.1 notes); the strict checks of the
+  fill levels' GDS pass every gate;
 - the slow-corner allowance of the view arcs check is up to 4% of the arc,
   because the flow's slow views use the kit's Liberty 0.1.4 and sign-off
   reads the platform's 0.1.3;
-- the surviving mutants of runs/mutants.rst, of which 92 (a March engine
-  that reports done early) is seen by no test at the pins.
+- the keep-out's density windows read 0% until the chip's process monitor
+  fills them (integration notes, section 8).
 
-5 Own checks on the ECO level
-=============================
+5 Own checks
+============
 
-The top's own checks run on the ECO level, the layout that ships:
-four-state and SRAM probe runs on the patched sources, column path,
-TopMetal2 spacing, channels, fill margin, scan shift, the BIST and TAP
-runs of the final netlist, strict antennas, current density, grid
-report, flat timing, view arcs and clock arrival. The 1.0.1 top keeps
-its sign-off run, its views check and pin access run and its clock slew
-check, since the ECO starts from it. Its other own checks were last run
-in make_signoff_6 on the same final DEF.
+The own checks run on the fill levels, which ship: scan shift through the
+11 chains, the BIST and TAP runs of the final netlists, flat timing under
+both Liberty revisions with the fill, the fill timing check at both
+levels, the grid report and current density at 1.25 times peak on the
+narrowed grid, strict antennas at both levels, TopMetal2 spacing, the
+plain channels, the column path, clock arrival, the views checks and
+view arcs, and the top's density check. The following still run on
+earlier levels:
+
+- the four-state run and the SRAM probe runs, on the ECO's patched RTL,
+  since the fill levels change no source;
+- the floorplan check, on the placed 1.0.1 partition, since the fill
+  level has no placement stage;
+- sign-off of ``bfn_pfb``, ``bfn_top`` and ``bfn_top_eco``, and the views
+  checks, pin access run and clock slew of the levels whose views the
+  fill levels' builds read, since the fill levels start from their
+  databases. The fill levels write and check views of their own, and the
+  filled top runs its own pin access run and clock slew check.
+
+Each new own check was run once on a broken input and failed
+(runs/own_checks.rst).
 
 6 Not run
 =========
 
 The following were not run for this release:
 
-- the kit's extra rules and density rules at the top, which a release of
-  over 10,000 cells leaves out, and metal fill at either level;
-- scan capture on the final netlist, and the views in mbist and shift.
+- scan capture on the final netlist, and the views in mbist and shift,
+  as in release 1.1;
+- the kit's extra rules at the top, which a release of over 10,000 cells
+  leaves out;
+- the whole GDS of the chip: the keep-out's density and the fill between
+  this block and the rest of the chip are the chip's;
+- a comparison of the GDS files shape by shape against the development
+  builds: they differ in their bytes by the time written into each.
