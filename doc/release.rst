@@ -37,7 +37,7 @@ open: drc and lvs inside the partitions, and levels). The final DEFs of
 all five levels are identical by MD5 to the development builds recorded
 in pfb_fill_2, top_fill_2 and make_signoff_8. Of the project's own
 checks on the fill levels, every one passed but view-arcs, a listed miss
-(section 4). The top's density check passed (50 markers, all in windows over the keep-out; TopMetal2 53.44% over the die less the keep-out). The top's strict antenna check had not ended after 55 minutes when this release was recorded, so it is not part of this run's result; it passed on the same final DEF in top_fill_2. The run took over 7 h 25 min: its last step, the top's strict antenna check, had not ended at 10:01, 55 minutes in.
+(section 4). The top's density check passed (50 markers, all in windows over the keep-out; TopMetal2 53.44% over the die less the keep-out). The top's strict antenna check passed in 57 minutes (no gate over 200 without a diode). The run took 7 h 27 min, from 02:36 to 10:03; ``make signoff`` ended with exit status 2, from view-arcs alone.
 
 2 Changes since 1.1
 ===================

@@ -15,8 +15,8 @@ locked limits, with build/ empty, an empty HOME and SIGNOFF_RECORD unset,
 so that all five levels checked lock and their figures against
 runs/signoff.csv. The clone was not changed during the run, and nothing
 else ran on the machine beside it but a memory sample every 30 s. It
-was still running its last step at 10:01, 7 h 25 min in, when this
-record was written. ``make handoff`` was run in the same
+ended at 10:03 after 7 h 27 min, with exit status 2 from view-arcs alone
+(a listed miss). ``make handoff`` was run in the same
 clone with the same HOME beside the last own checks.
 
 Commit 3353a93 differs from e12633b, on which the resumed rehearsal
@@ -30,7 +30,7 @@ is.
 2 Results
 =========
 
-The three start levels gave SIGNOFF PASS and both fill levels SIGNOFF OPEN on the listed items. Every own step that ended passed but view-arcs (listed miss); the top's strict antenna check had not ended. The steps are given in the following table, in the order in
+The three start levels gave SIGNOFF PASS and both fill levels SIGNOFF OPEN on the listed items. Every own step passed but view-arcs (listed miss). The steps are given in the following table, in the order in
 which they ended, with the tool's last line and each level's sign-off
 verdicts in runs/make_signoff_10_excerpts.txt (scripts/run_excerpts.sh, which was seen to stop with exit 1 on a
 clone without the fill levels' sign-off logs).
@@ -75,7 +75,7 @@ view-arcs             fail    4 of 8 partition and 16 of 24 top port checks, at 
 clock-arrival         pass    slow clk mean 3.841 ns, partition pins -0.608 to -0.459 ns
 flat-timing           pass    with fill, 24 sessions: worst setup +0.047 ns, hold +0.003 ns
 density-top           pass    41 min; 50 markers, all in windows that overlap the keep-out
-antenna-top           ---     still running after 55 minutes when this record was written
+antenna-top           pass    57 min; fill GDS: no gate over 200 without a diode
 ====================  ======  =====================================================================
 
 The final DEFs of all five levels (``bfn_pfb``, ``bfn_pfb_fill``,
@@ -121,7 +121,6 @@ during the filled top's sign-off. No process was killed.
 Apart from the checks that the release notes list as not run (section
 6), the following were not run in this record:
 
-- the end of the top's strict antenna check, which was still running when the work was landed (it passed on the same final DEF in top_fill_2, in 31 minutes), and so the exit status of ``make signoff``, which view-arcs makes non-zero in any case;
 - a comparison of the GDS files shape by shape against the development
   builds: they differ in their bytes by the time written into each;
 - ``.ci/run`` beside the run, so that the run had the machine to itself.

@@ -106,4 +106,4 @@ pfb_fill_2,bfn_pfb_fill,signoff,0.215,0.000,0.044,,1,1011460,fill level of the p
 top_fill_2,bfn_top_fill,signoff,0.200,0.000,0.096,,7168,473938,fill level of the top rebuilt with narrowed supply pins and the timing repair on pfb_fill_2's views; TopMetal2 53.44% and density check PASS; flat timing with fill PASS (setup +0.047 hold +0.003); SIGNOFF FAIL on drc and lvs inside the partitions that follow from the partition's open TM2.c (now pending); view-arcs fails at both fill levels (pending)
 ci_98d10ed,all,ci,,,,,,,clean-clone .ci/run with an empty HOME: passed in 613 s beside the top fill level's sign-off
 make_signoff_9,all,signoff,,,,,,,make signoff from a clean clone of 9c075ff stopped in build-pfb-fill (klayout.lyt missing in an empty build); resumed in the same clone on e12633b: fill levels rebuilt identical by MD5 to pfb_fill_2 and top_fill_2; bfn_pfb PASS; bfn_pfb_fill and bfn_top_fill OPEN on the listed items with record 15 of 15 and 16 of 16; signoff-eco killed for memory beside the filled top; not a release run
-make_signoff_10,all,signoff,,,,,,,make signoff from a clean clone of the release commit 3353a93 with SIGNOFF_RECORD unset: bfn_pfb/bfn_top/bfn_top_eco PASS; bfn_pfb_fill and bfn_top_fill OPEN on the listed items with record 15 of 15 and 16 of 16; all final DEFs identical by MD5 to the development builds; own checks pass but view-arcs (listed); antenna-top unfinished after 55 min when recorded; make handoff PASS 27 files
+make_signoff_10,all,signoff,,,,,,,make signoff from a clean clone of the release commit 3353a93 with SIGNOFF_RECORD unset: bfn_pfb/bfn_top/bfn_top_eco PASS; bfn_pfb_fill and bfn_top_fill OPEN on the listed items with record 15 of 15 and 16 of 16; all final DEFs identical by MD5 to the development builds; own checks pass but view-arcs (listed); antenna-top PASS in 57 min; 7 h 27 min, exit 2 from view-arcs alone; make handoff PASS 27 files

@@ -103,7 +103,7 @@ fill is the project's fill timing check (`make fill-timing`), and the
 top's density is the project's density check (`make density-top`),
 because three of the deck's windows lie wholly in the empty keep-out,
 which the chip must fill where its process monitor stands (integration
-notes, section 8). The figures of make_signoff_10 are in the table above. The top's density check passed (50 markers, all in windows over the keep-out; TopMetal2 53.44% over the die less the keep-out). The top's strict antenna check had not ended after 55 minutes when this release was recorded, so it is not part of this run's result; it passed on the same final DEF in top_fill_2.
+notes, section 8). The figures of make_signoff_10 are in the table above. The top's density check passed (50 markers, all in windows over the keep-out; TopMetal2 53.44% over the die less the keep-out). The top's strict antenna check passed in 57 minutes (no gate over 200 without a diode).
 
 The partition's TopMetal2 density (TM2.c) stays open in
 `signoff/pending`, because that layer is the top's grid over the
@@ -154,7 +154,7 @@ level has no placement stage. Independent levels are built and signed off
 side by side. SIGNOFF_RECORD names the levels whose sign-off writes
 `runs/signoff.csv` (`bfn_pfb`, `bfn_top`, `bfn_top_eco`, `bfn_pfb_fill`,
 `bfn_top_fill`, or `1` for all); a level not named is checked against the
-recorded figures. The five-level run of release 1.2 took over 7 h 25 min (its last step, the top's strict antenna check, had not ended at 10:01) from a
+recorded figures. The five-level run of release 1.2 took 7 h 27 min (02:36 to 10:03) from a
 clean clone (make_signoff_10), of which the filled top's sign-off, which
 needs most of the machine's memory and runs alone, took 136 minutes; the
 three-level run of release 1.1 took 4 h 38 min (make_signoff_8). It does
