@@ -54,7 +54,8 @@ Test names are runs of the top-level testbench (``+test=NAME``).
        pointer jump by more than one code.
      - high
      - One FIFO reset on both sides, released per side, a ready flag and a
-       start at a slot boundary (interface specification, section 5.2).
+       start of each lane with a whole sample (interface specification,
+       section 5.2).
      - ``resets``, ``fifo``
    * - R4
      - A packet that follows another one before its swap overwrites the

@@ -60,11 +60,11 @@ scratch design with the abstract placed in a larger die, the detailed
 router's pin access found an access point on all 298 signal pins
 (flow/top/pin_access.tcl, run in ``make views-eco``).
 
-``tdo_en`` (release 1.1) is the enable of the chip's TDO driver. Its pin
-was added by the ECO on the east edge, on Metal3 at y = 1,248.14 um (lower
-edge), three tracks above ``tdo``. Its path matches that of ``tdo`` cell
-for cell (a register on the same clock leaf, a wire buffer and a port
-buffer), so both change together at the pad. The Liberty arcs of the two
+The pin of ``tdo_en``, the enable of the chip's TDO driver, lies on the
+east edge on Metal3 at y = 1,248.14 um (lower edge), three tracks above
+``tdo``. Its path matches that of ``tdo`` cell for cell (a register on the
+same clock leaf, a wire buffer and a port buffer), so both change together
+at the pad. The Liberty arcs of the two
 ports are given in the following table, as the rise delay from tck's
 falling edge at the smallest load of the views.
 
@@ -176,21 +176,10 @@ outside itself on every registered port and 50% on ``rst_n``,
 3.3 Resets
 ----------
 
-Each reset is asserted asynchronously and released through a two-flop
-synchronizer in its own domain. The minimum lengths are given in the
-following table in cycles of a running clock of that domain.
-
-==========  ====================  ===================================================
-Reset       Minimum length        Effect
-==========  ====================  ===================================================
-``rst_n``   16 ``clk`` cycles     core, tables and status cleared, BIST aborted
-``frst_n``  16 ``fclk`` cycles    beam lanes to 0, FIFO writes stop
-``trst_n``  2 ``tck`` cycles      TAP in Test-Logic-Reset with IDCODE selected
-==========  ====================  ===================================================
-
-The TAP may run while the core is in reset. In test mode the reset
-synchronizers pass the reset pins straight through, so the pins must be
-held inactive during scan shift.
+The minimum length and the effect of each reset are given in the
+interface specification, section 5.1. The TAP may run while the core is in
+reset. In test mode the reset synchronizers pass the reset pins straight
+through, so the pins must be held inactive during scan shift.
 
 4 Keep-out
 ==========
@@ -253,28 +242,10 @@ final netlist (``make scan-sim`` shifts the chains only).
 5.2 TAP
 -------
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register that
-captures 0101. Test-Logic-Reset selects IDCODE. The instructions are given
-in the following table, and unlisted codes select BYPASS.
-
-=======  ================  ==============  ======
-Code     Instruction       Data register   Length
-=======  ================  ==============  ======
-0000     EXTEST            bypass          1
-0001     IDCODE            identification  32
-0010     SAMPLE/PRELOAD    bypass          1
-1000     MBIST_CTRL        BIST control    2
-1001     MBIST_STATUS      BIST status     16
-1010     CFG_STATUS        table status    16
-1111     BYPASS            bypass          1
-=======  ================  ==============  ======
-
-The identification register holds 0x1B4F0001. The block has no
-boundary-scan cells. ``tdo_en`` is 1 exactly while ``tdo`` carries shifted
-data (Shift-IR and Shift-DR), so it can enable the chip's TDO pad driver
-directly. It is 0 while ``trst_n`` is asserted. A BIST run covers all 15 SRAMs and takes exactly 2,574
-``clk`` cycles from the request taken, and it needs no chip pins beyond the TAP. The registers
-are described in the interface specification, section 6.
+The TAP follows IEEE 1149.1. Its instructions and registers and the
+timing of ``tdo`` and ``tdo_en`` are given in the interface specification,
+section 6, and the BIST run in section 7. ``tdo_en`` can enable the chip's
+TDO pad driver directly, and a BIST run needs no chip pins beyond the TAP.
 
 6 Supply
 ========

@@ -122,7 +122,8 @@ A configuration beat is a lane-0 beat with ``col_ctrl[0]`` high in a cycle
 that is not a sample beat. At most one is accepted per slot (the 9 cycles
 that start with an expected sample cycle). A second beat in the same slot
 is dropped and sets ``beat_dropped``. Configuration beats are accepted only
-after the lock.
+after the lock and outside a BIST run. A beat during a run is dropped and
+sets ``beat_dropped``.
 
 The kind of a beat is set by bits [23:16] of its 24-bit word, as given in
 the following table.
@@ -151,11 +152,11 @@ The outcome of each case is given in the following table.
 Case                                                      Outcome
 ========================================================  ==========================================================
 check beat after the right number of data, sum matches    the swap is pending; it takes effect at the boundary of pin frame F + 2, where F is the check beat's pin frame
-check beat after the wrong number of data                 no swap; ``format_error``
+check beat after the wrong number of data                 no swap; ``format_error``; the sum is not compared
 check beat with a wrong sum                               no swap; ``check_error``
 more data beats than the page holds                       packet aborted; ``format_error``
 header while a packet is being received                   that packet is aborted, ``format_error``; the new one starts
-header while a swap is pending                            header dropped, ``pending_drop``; beats up to the next header are ignored
+header while a swap is pending                            header dropped, ``pending_drop``; data and check beats up to the next header are ignored
 data or check beat outside a packet                       ignored
 BIST run starts                                           packet being received and pending swap discarded; ``bist_discard`` if there was one
 ========================================================  ==========================================================
@@ -205,8 +206,9 @@ synchronously, so its outputs never change in the middle of its clock
 cycle. The write pointer reaches the read side through four flops, two more
 than the stop signal, so reads stop before a reset write pointer can be
 seen. After release the read side raises a ready flag, and the write side
-starts at the next slot boundary after it sees the flag. ``beam_valid`` is
-driven only for words written after both sides were released.
+starts once it sees the flag. Each lane starts with a whole sample, beam 0
+on lane 0 and beam 4 on lane 1. ``beam_valid`` is driven only for words
+written after both sides were released.
 
 6 Test access port
 ==================
@@ -218,11 +220,12 @@ The TAP has the 16-state controller of IEEE 1149.1, with TMS and TDI
 sampled on the rising edge of TCK and TDO changed on the falling edge, as
 in 'Design of a Reconfiguration Controller Based on ARM+FPGA', section 2.
 Five TCK cycles with TMS high reach Test-Logic-Reset from any state. TDO is
-0 outside Shift-IR and Shift-DR.
+0 outside Shift-IR and Shift-DR and goes to 0 at once while the TAP is held
+in reset.
 
-``tdo_en`` (release 1.1) enables the chip's TDO driver, which IEEE 1149.1
-requires to be inactive outside Shift-IR and Shift-DR. It is registered on
-the falling edge of TCK, like TDO. It rises at the first falling edge in
+``tdo_en`` enables the chip's TDO driver, which IEEE 1149.1 requires to be
+inactive outside Shift-IR and Shift-DR. It is registered on the falling
+edge of TCK, like TDO. It rises at the first falling edge in
 Shift-IR or Shift-DR and falls at the falling edge in Exit1-IR or
 Exit1-DR, so TDO carries valid data exactly while ``tdo_en`` is 1. It is 0
 while ``trst_n`` or its synchronizer holds the TAP in reset, and in
@@ -267,7 +270,9 @@ bit 0 set).
 The TAP reaches the core by a four-phase request and acknowledge. A
 request is issued by the Update-DR of MBIST_CTRL with bit 0 set (a run
 request), and by the Update-IR or Update-DR of MBIST_STATUS or CFG_STATUS (a
-status request). A request made while another is pending is ignored.
+status request). A request made while another is pending is ignored. A
+request is pending until the TAP has seen the acknowledge fall, at most 8
+TCK cycles while ``rst_n`` is high.
 
 The core acknowledges each request after it has copied its status into a
 holding register. The TAP withdraws the request when it sees the
@@ -276,14 +281,16 @@ request low. The core takes a request only if it has seen the request low
 since its own reset. If it leaves reset with a request already high, it
 acknowledges it with ``aborted`` set and starts nothing. A status register
 captures the holding register once the acknowledge has been seen, and
-captures 0 in bit 0 (``ready``) before that. A tester allows 8 TCK cycles
-in Run-Test/Idle between a request and the Capture-DR that reads it.
+captures 0 in bit 0 (``ready``) before that. ``rst_n`` does not change the
+snapshot of a request answered before it. A new request reads the cleared
+status. A tester allows 8 TCK cycles in Run-Test/Idle between a request and
+the Capture-DR that reads it.
 
 6.4 BIST control register
 -------------------------
 
 The register bits are given in the following table. Capture-DR loads the
-value last written.
+value last written. Test-Logic-Reset clears it to 00.
 
 =====  ==========  ============================================================
 Bit    Name        Function
@@ -297,20 +304,20 @@ Bit    Name        Function
 
 The register bits are given in the following table.
 
-=======  ===========  =======================================================
+=======  ===========  ===================================================================
 Bit      Name         Meaning
-=======  ===========  =======================================================
+=======  ===========  ===================================================================
 0        ready        the snapshot answers the latest request
 1        busy         a BIST run is in progress
 2        done         a BIST run has finished since the last ``rst_n``
 3        fail         the last finished run found a fault
-4        aborted      the latest request was refused (section 6.3)
+4        aborted      the latest request was high when the core left reset (section 6.3)
 5        fail_ctin    ``u_ctin`` failed
 6        fail_ctout   ``u_ctout`` failed
 7        fail_twid    ``u_twid`` failed
 11:8     fail_pfb     partition 3 to 0 failed (one of its three SRAMs)
 15:12    0
-=======  ===========  =======================================================
+=======  ===========  ===================================================================
 
 6.6 Table status register
 -------------------------
@@ -318,14 +325,14 @@ Bit      Name         Meaning
 The register bits are given in the following table. The error bits are
 sticky until ``rst_n``.
 
-=======  ==============  ======================================================
+=======  ==============  ===============================================================
 Bit      Name            Meaning
-=======  ==============  ======================================================
+=======  ==============  ===============================================================
 0        ready           the snapshot answers the latest request
 1        coef_valid      prototype table valid
 2        twid_valid      twiddle table valid
-3        coef_page       active prototype page
-4        twid_page       active twiddle page
+3        coef_page       active prototype page, 0 after ``rst_n`` and kept by a BIST run
+4        twid_page       active twiddle page, 0 after ``rst_n`` and kept by a BIST run
 5        pending_drop    a header came while a swap was pending
 6        format_error    invalid beat, wrong length or aborted packet
 7        check_error     check sum mismatch
@@ -334,7 +341,7 @@ Bit      Name            Meaning
 10       locked          the slot timing is locked
 11       beat_dropped    a configuration beat was dropped
 15:12    0
-=======  ==============  ======================================================
+=======  ==============  ===============================================================
 
 7 BIST
 ======
@@ -413,6 +420,8 @@ configuration write and datapath read, one SRAM  they use different pages, so re
 packet check beat and the frame boundary         the swap is at the boundary of pin frame F + 2, whatever the cycle in frame F
 second header and pending swap                   header dropped (4.2)
 BIST request and packet in flight                packet and pending swap discarded (4.2)
+BIST request and a swap at its boundary          either order; both tables are invalid after the run, and
+                                                 ``bist_discard`` is set only if the swap was still pending
 BIST request during a BIST run                   ignored; status shows ``busy``
 status request during a BIST run                 answered at once
 ``rst_n`` and a pending TAP request              acknowledged with ``aborted`` after the reset ends (6.3)
