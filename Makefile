@@ -16,7 +16,7 @@ help:
 	@echo "top bfn_top:       synth-top floorplan-top place-top cts-top grt-top"
 	@echo "                   route-top final-top eco-top views-top timing-top early-top"
 	@echo "                   clock-slew-top"
-	@echo "ECO of release 1.1: eco-src synth-eco eco-tdo-en views-eco clock-slew-eco build-eco"
+	@echo "patched sources:   eco-src unmended-src"
 	@echo "fill levels:       build-pfb-fill (spares-pfb-fill repair-pfb-fill decaps-pfb-fill metal-pfb-fill"
 	@echo "                   final-pfb-fill feol-pfb-fill views-pfb-fill), build-top-fill (straps-top-fill"
 	@echo "                   spares-top-fill repair-top-fill decaps-top-fill metal-top-fill final-top-fill"
@@ -24,6 +24,7 @@ help:
 	@echo "own checks:        four-state column-path flat-timing fill-timing density-top scan-sim netlist-sim"
 	@echo "                   em-pfb em-top tm2-top channels-top antenna-top antenna-pfb"
 	@echo "                   grid-report sram-faults clock-arrival view-arcs"
+	@echo "                   taps-sim crossing-sim crossing-sim-unmended"
 	@echo "whole design:      signoff (every level to GDS, sign-off, own checks), handoff"
 	@echo "own checks and hand-off take TOP_LEVEL=$(TOP_LEVEL)"
 	@echo "CI:                ci"
@@ -154,10 +155,11 @@ TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/bfn_top/$(TOP_VARIANT)
 TOP_REPORTS = $(TOP_WORK)/reports/ihp-sg13g2/bfn_top/$(TOP_VARIANT)
 PFB_VIEWS  ?= $(CURDIR)/build/pfb/views
 TOP_FLOW    = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
-              FLOW_VARIANT=$(TOP_VARIANT) PFB_VIEWS=$(PFB_VIEWS)
+              FLOW_VARIANT=$(TOP_VARIANT) PFB_VIEWS=$(PFB_VIEWS) VERILOG_FILES="$(ECO_VERILOG)" \
+              SDC_FILE=$(CURDIR)/$(ECO_SDC)
 
 .PHONY: synth-top floorplan-top place-top clean-floorplan-top clean-top
-synth-top:
+synth-top: eco-src
 	$(TOP_FLOW) synth
 
 floorplan-top:
@@ -195,7 +197,7 @@ views-top:
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/top/views.tcl CORNERS=fast RUN_LOG_NAME_STEM=views_fast
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/top/abstract.tcl RUN_LOG_NAME_STEM=abstract
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/top/pin_access.tcl RUN_LOG_NAME_STEM=pin_access
-	python3 flow/top/check_views.py --rtl rtl/top/bfn_top.v \
+	python3 flow/top/check_views.py --rtl $(ECO_SRC)/rtl/top/bfn_top.v \
 	  --odb $(TOP_RESULTS)/6_final.odb --views $(TOP_RESULTS)
 
 # Worst register clock pin slew after the tree and after routing, one corner
@@ -229,78 +231,55 @@ eco-top:
 	$(TOP_FLOW) do-gds
 
 # ============================================================================
-# ECO of release 1.1: TDO pad enable on the 1.0.1 top
+# Patched sources: TDO pad enable and the top's mends
 # ============================================================================
 
-# rtl/ and tb/ stay as frozen for 1.0.1. The ECO's patches apply to copies.
-# The flow takes one SDC file and copies it into its results, so the ECO's
-# is the two files joined.
+# rtl/, tb/ and tests/ stay as frozen for 1.0.1. The patches in eco/ apply
+# to copies in this order: the TDO pad enable of release 1.1, the three
+# mends of the top's RTL, then the benches' new tests. The flow takes one
+# SDC file and copies it into its results, so the patched top's is the two
+# files joined.
+ECO_MENDS   = eco/taps_rtl.patch eco/pending_rtl.patch eco/crossing_rtl.patch
+ECO_TESTS   = $(wildcard eco/pending_tb.patch eco/taps_tb.patch eco/crossing_tb.patch)
+ECO_PATCHES = eco/tdo_en_rtl.patch eco/tdo_en_tb.patch $(ECO_MENDS) $(ECO_TESTS)
 ECO_SRC     = build/eco/src
 ECO_APPLIED = $(ECO_SRC)/applied
 ECO_SDC     = $(ECO_SRC)/bfn_top_eco.sdc
 
-.PHONY: eco-src
-eco-src: $(ECO_APPLIED)
+# The bench's case files are generated again in each copy, whose generator
+# the test patches extend. The same copy without the three mends is the one
+# on which each new test must fail.
+UNMENDED_SRC     = build/eco/unmended
+UNMENDED_APPLIED = $(UNMENDED_SRC)/applied
 
-$(ECO_APPLIED): Makefile $(wildcard eco/*.patch) $(shell find rtl tb -type f) flow/top/bfn_top.sdc eco/tdo_en.sdc
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb $(ECO_SRC)/
-	for patch in eco/*.patch; do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
-	cat flow/top/bfn_top.sdc eco/tdo_en.sdc > $(ECO_SDC)
+.PHONY: eco-src unmended-src
+eco-src: $(ECO_APPLIED)
+unmended-src: $(UNMENDED_APPLIED)
+
+# The copy is made aside and synced by content, so a file whose content
+# stays keeps its date and the top's synthesis does not run again.
+$(ECO_APPLIED): Makefile $(ECO_PATCHES) $(shell find rtl tb tests -type f) model/bfn_model.py flow/top/bfn_top.sdc \
+                eco/tdo_en.sdc
+	rm -rf $(ECO_SRC).new
+	mkdir -p $(ECO_SRC).new $(ECO_SRC)
+	cp -r rtl tb tests $(ECO_SRC).new/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC).new < $$patch || exit 1; done
+	PYTHONPATH=$(CURDIR)/model python3 $(ECO_SRC).new/tests/gen_cases.py --out $(ECO_SRC).new/tests/cases
+	cat flow/top/bfn_top.sdc eco/tdo_en.sdc > $(ECO_SRC).new/$(notdir $(ECO_SDC))
+	rsync -rc --delete --exclude applied $(ECO_SRC).new/ $(ECO_SRC)/
+	rm -rf $(ECO_SRC).new
 	touch $@
 
-# The ECO's run folder is the top's variant eco. Its synthesis of the
-# patched RTL is what equiv compares the ECO's netlist with.
-ECO_VARIANT = eco
-ECO_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/bfn_top/$(ECO_VARIANT)
+$(UNMENDED_APPLIED): Makefile $(ECO_PATCHES) $(shell find rtl tb tests -type f) model/bfn_model.py
+	rm -rf $(UNMENDED_SRC)
+	mkdir -p $(UNMENDED_SRC)
+	cp -r rtl tb tests $(UNMENDED_SRC)/
+	for patch in $(filter-out $(ECO_MENDS),$(ECO_PATCHES)); do patch -s -p1 -d $(UNMENDED_SRC) < $$patch || exit 1; done
+	PYTHONPATH=$(CURDIR)/model python3 $(UNMENDED_SRC)/tests/gen_cases.py --out $(UNMENDED_SRC)/tests/cases
+	touch $@
+
+# The top is synthesized from the patched copy
 ECO_VERILOG = $(addprefix $(CURDIR)/$(ECO_SRC)/,$(sort $(wildcard rtl/top/*.v)) $(sort $(wildcard rtl/lib/*.v)))
-ECO_REPORTS = $(TOP_WORK)/reports/ihp-sg13g2/bfn_top/$(ECO_VARIANT)
-ECO_LOGS    = $(TOP_WORK)/logs/ihp-sg13g2/bfn_top/$(ECO_VARIANT)
-ECO_FLOW    = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
-              FLOW_VARIANT=$(ECO_VARIANT) PFB_VIEWS=$(PFB_VIEWS) VERILOG_FILES="$(ECO_VERILOG)" \
-              SDC_FILE=$(CURDIR)/$(ECO_SDC)
-
-.PHONY: synth-eco
-synth-eco: eco-src
-	$(ECO_FLOW) synth
-
-# The ECO script on the 1.0.1 top's final database, then the stock final
-# report (extraction, netlist) and GDS of the variant
-.PHONY: eco-tdo-en
-eco-tdo-en:
-	ECO_START=$(TOP_VARIANT) ECO_SDC=$(CURDIR)/eco/tdo_en.sdc \
-	  $(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/tdo_en.tcl RUN_LOG_NAME_STEM=6_0_tdo_en
-	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
-	$(ECO_FLOW) do-6_report
-	$(ECO_FLOW) do-gds
-
-# Views and clock slew of the ECO, as views-top and clock-slew-top do for
-# the 1.0.1 top
-.PHONY: views-eco clock-slew-eco build-eco
-views-eco:
-	rm -f $(ECO_RESULTS)/bfn_top.lef $(ECO_RESULTS)/bfn_top_*.lib
-	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/top/views.tcl CORNERS=slow RUN_LOG_NAME_STEM=views_slow
-	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/top/views.tcl CORNERS=typ  RUN_LOG_NAME_STEM=views_typ
-	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/top/views.tcl CORNERS=fast RUN_LOG_NAME_STEM=views_fast
-	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/top/abstract.tcl RUN_LOG_NAME_STEM=abstract
-	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/top/pin_access.tcl RUN_LOG_NAME_STEM=pin_access
-	python3 flow/top/check_views.py --rtl $(ECO_SRC)/rtl/top/bfn_top.v \
-	  --odb $(ECO_RESULTS)/6_final.odb --views $(ECO_RESULTS)
-
-clock-slew-eco:
-	rm -f $(ECO_REPORTS)/clock_slew.txt
-	mkdir -p $(ECO_REPORTS)
-	for corner in slow typ fast; do \
-	  BFN_STAGE=6_final CLOCK_SLEW_BAR=0.150 $(ECO_FLOW) run CORNERS=$$corner \
-	    RUN_SCRIPT=$(CURDIR)/flow/top/report_clock_slew.tcl \
-	    RUN_LOG_NAME_STEM=6_final_clock_slew_$$corner > /dev/null || exit 1; \
-	  grep -h 'worst' $(ECO_LOGS)/6_final_clock_slew_$$corner.log >> $(ECO_REPORTS)/clock_slew.txt || exit 1; \
-	done
-	cat $(ECO_REPORTS)/clock_slew.txt
-
-build-eco:
-	$(MAKE) NUM_CORES=$(SIGNOFF_CORES) synth-eco eco-tdo-en views-eco clock-slew-eco
 
 # A hook script is no make prerequisite, so a changed hook needs the stage
 # and those after it cleaned.
@@ -448,21 +427,21 @@ build-pfb-fill:
 # Fill level of the top, release 1.2
 # ============================================================================
 
-# Starts from the final database of the TDO enable ECO and takes the filled
-# partition's views. The keep-out of the process monitor and the partitions
+# Starts from the top's final database and takes the filled partition's
+# views. The keep-out of the process monitor and the partitions
 # get no fill from the top.
 TOP_FILL_VARIANT = fill
 TOP_FILL_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/bfn_top/$(TOP_FILL_VARIANT)
 TOP_FILL_FLOW    = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
                    FLOW_VARIANT=$(TOP_FILL_VARIANT) PFB_VIEWS=$(PFB_FILL_VIEWS) \
                    VERILOG_FILES="$(ECO_VERILOG)" SDC_FILE=$(CURDIR)/$(ECO_SDC) \
-                   FILL_START_SDC=../$(ECO_VARIANT)/6_final.sdc
+                   FILL_START_SDC=../$(TOP_VARIANT)/6_final.sdc
 TOP_STRAP_WIDTH  = 16.0
 
 .PHONY: straps-top-fill spares-top-fill repair-top-fill decaps-top-fill metal-top-fill final-top-fill feol-top-fill build-top-fill
 straps-top-fill:
 	mkdir -p $(TOP_FILL_RESULTS)
-	FILL_IN_ODB=$(ECO_RESULTS)/6_final.odb FILL_OUT_ODB=$(TOP_FILL_RESULTS)/6_0_straps.odb \
+	FILL_IN_ODB=$(TOP_RESULTS)/6_final.odb FILL_OUT_ODB=$(TOP_FILL_RESULTS)/6_0_straps.odb \
 	  STRAP_WIDTH=$(TOP_STRAP_WIDTH) $(ODB_PYTHON) flow/fill/narrow_straps.py
 
 spares-top-fill:
@@ -471,7 +450,7 @@ spares-top-fill:
 	$(TOP_FILL_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/fill/route_spares.tcl RUN_LOG_NAME_STEM=6_0_route_spares
 
 repair-top-fill:
-	$(TOP_FILL_FLOW) FILL_REPAIR_SPEF=$(ECO_RESULTS)/6_final.spef $(FILL_REPAIR_VARS) \
+	$(TOP_FILL_FLOW) FILL_REPAIR_SPEF=$(TOP_RESULTS)/6_final.spef $(FILL_REPAIR_VARS) \
 	  run RUN_SCRIPT=$(CURDIR)/flow/fill/repair_fill.tcl RUN_LOG_NAME_STEM=6_0_repair
 
 decaps-top-fill:
@@ -495,7 +474,7 @@ metal-top-fill:
 	FILL_IN_ODB=$(TOP_FILL_RESULTS)/6_0_metal.odb FILL_OUT_ODB=$(TOP_FILL_RESULTS)/6_1_fill.odb \
 	  FILL_QUIET_NETS=$(TOP_FILL_RESULTS)/6_0_quiet_nets.txt FILL_QUIET_RULES="$(FILL_QUIET_RULES)" \
 	  FILL_EXCLUDE_BLOCKS=1 $(ODB_PYTHON) flow/fill/fill_select.py
-	cp $(ECO_RESULTS)/6_final.sdc $(TOP_FILL_RESULTS)/6_1_fill.sdc
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_FILL_RESULTS)/6_1_fill.sdc
 
 final-top-fill:
 	cp $(TOP_FILL_RESULTS)/6_1_fill.sdc $(TOP_FILL_RESULTS)/6_final.sdc
@@ -507,7 +486,7 @@ feol-top-fill:
 	$(PYTHON_EXE) scripts/feol_fill.py --gds $(TOP_FILL_RESULTS)/6_final.gds --top bfn_top \
 	  --keepout $$keepout --out $(TOP_FILL_RESULTS)/6_final_feol.gds
 
-# Views and clock slew as for the ECO, with the setup corners and the slew
+# Views and clock slew as for the top, with the setup corners and the slew
 # from the extraction with the fill tied to VSS
 TOP_FILL_REPORTS = $(TOP_WORK)/reports/ihp-sg13g2/bfn_top/$(TOP_FILL_VARIANT)
 TOP_FILL_LOGS    = $(TOP_WORK)/logs/ihp-sg13g2/bfn_top/$(TOP_FILL_VARIANT)
@@ -555,42 +534,29 @@ build-top-fill: build-top-fill-layout
 CHECKS = build/checks
 
 # The own checks and the hand-off take the levels that TOP_LEVEL names:
-# bfn_top_fill, the filled top of release 1.2 that ships, with the filled
-# partition bfn_pfb_fill; bfn_top_eco, the TDO enable ECO of release 1.1;
-# or bfn_top, the 1.0.1 top. Both earlier tops go with bfn_pfb. The ECO and
-# the filled top have the patched sources (make eco-src) and SDC.
+# bfn_top_fill, the filled top that ships, with the filled partition
+# bfn_pfb_fill, or bfn_top, its start, with bfn_pfb. Both tops have the
+# patched sources (make eco-src) and SDC.
 TOP_LEVEL ?= bfn_top_fill
+TOP_CHECK_SRC     = $(ECO_SRC)
+TOP_CHECK_SDC     = flow/top/bfn_top.sdc eco/tdo_en.sdc
+TOP_TAP_PORTS     = tms tdi tdo tdo_en
 ifeq ($(TOP_LEVEL),bfn_top_fill)
 TOP_CHECK_RESULTS = $(TOP_FILL_RESULTS)
 TOP_CHECK_VARIANT = $(TOP_FILL_VARIANT)
 TOP_CHECK_FLOW    = $(TOP_FILL_FLOW)
 TOP_CHECK_GDS     = $(TOP_FILL_RESULTS)/6_final_feol.gds
-TOP_CHECK_SRC     = $(ECO_SRC)
-TOP_CHECK_SDC     = flow/top/bfn_top.sdc eco/tdo_en.sdc
-TOP_RELEASE       = 1.2
-TOP_TAP_PORTS     = tms tdi tdo tdo_en
+TOP_RELEASE       = 1.2.1
 PFB_LEVEL         = bfn_pfb_fill
 PFB_CHECK_RESULTS = $(PFB_FILL_RESULTS)
 PFB_CHECK_VIEWS   = $(PFB_FILL_VIEWS)
 PFB_CHECK_FLOW    = $(PFB_FILL_FLOW)
-else ifeq ($(TOP_LEVEL),bfn_top_eco)
-TOP_CHECK_RESULTS = $(ECO_RESULTS)
-TOP_CHECK_VARIANT = $(ECO_VARIANT)
-TOP_CHECK_FLOW    = $(ECO_FLOW)
-TOP_CHECK_GDS     = $(ECO_RESULTS)/6_final.gds
-TOP_CHECK_SRC     = $(ECO_SRC)
-TOP_CHECK_SDC     = flow/top/bfn_top.sdc eco/tdo_en.sdc
-TOP_RELEASE       = 1.1
-TOP_TAP_PORTS     = tms tdi tdo tdo_en
 else
 TOP_CHECK_RESULTS = $(TOP_RESULTS)
 TOP_CHECK_VARIANT = $(TOP_VARIANT)
 TOP_CHECK_FLOW    = $(TOP_FLOW)
 TOP_CHECK_GDS     = $(TOP_RESULTS)/6_final.gds
-TOP_CHECK_SRC     =
-TOP_CHECK_SDC     = flow/top/bfn_top.sdc
 TOP_RELEASE       =
-TOP_TAP_PORTS     = tms tdi tdo
 endif
 PFB_LEVEL         ?= bfn_pfb
 PFB_CHECK_RESULTS ?= $(PFB_RESULTS)
@@ -602,18 +568,18 @@ PFB_CHECK_FLOW    ?= $(PFB_FLOW)
 TOP_SIGNOFF = build/signoff/$(TOP_LEVEL)
 PFB_SIGNOFF = build/signoff/$(PFB_LEVEL)
 
-# RTL and bench files that the ECO's patches change
-ECO_PATCHED = $(shell sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' eco/*.patch)
+# RTL and bench files that the patches change
+ECO_PATCHED = $(shell sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' $(ECO_PATCHES))
 
 .PHONY: sram-faults four-state em-pfb em-top tm2-top channels-top antenna-top antenna-pfb flat-timing fill-timing \
         fill-timing-pfb fill-timing-top \
-        density-top clock-arrival view-arcs column-path scan-sim netlist-sim
+        density-top clock-arrival view-arcs column-path scan-sim netlist-sim taps-sim crossing-sim crossing-sim-unmended
 
-# Bench's bist and handshake runs on the RTL with the SRAM probes bound
-# into the kit models
+# Bench's bist and handshake runs on the patched RTL, which the design
+# lists, with the SRAM probes bound into the kit models
 sram-faults:
 	python3 scripts/sram_fault_sim.py --work $(CHECKS)/sram_faults --threads 2 \
-	  $(foreach file,$(if $(TOP_CHECK_SRC),$(filter rtl/% tb/bfn_tb.sv tb/sram_probes.sv,$(ECO_PATCHED))),--swap $(file)=$(TOP_CHECK_SRC)/$(file))
+	  $(foreach file,$(filter tb/bfn_tb.sv tb/sram_probes.sv,$(ECO_PATCHED)),--swap $(file)=$(TOP_CHECK_SRC)/$(file))
 
 # Flat timing reads each level's netlist from its sign-off run. At the fill
 # levels it takes both extractions of fill-timing, so run that first.
@@ -693,10 +659,22 @@ scan-sim:
 netlist-sim:
 	python3 scripts/netlist_sim.py --top $(TOP_CHECK_RESULTS)/6_final.v \
 	  --partition $(PFB_CHECK_RESULTS)/6_final.v --work $(CHECKS)/netlist_sim --threads 2 \
-	  $(if $(TOP_CHECK_SRC),--bench $(TOP_CHECK_SRC)/tb/bfn_tb.sv --probes $(TOP_CHECK_SRC)/tb/sram_probes.sv)
+	  --bench $(TOP_CHECK_SRC)/tb/bfn_tb.sv --probes $(TOP_CHECK_SRC)/tb/sram_probes.sv
+
+# Beam words of the patched top built at TAPS 6, 7 and 8, against the model
+taps-sim: eco-src
+	scripts/taps_sim.sh --src $(ECO_SRC) --out $(CHECKS)/taps
+
+# The qualified TAP crossings swept against trst_n and rst_n, on the
+# patched copy and on the copy without the mends, where it must fail
+crossing-sim: eco-src
+	scripts/crossing_sim.sh --src $(ECO_SRC) --out $(CHECKS)/crossing
+
+crossing-sim-unmended: unmended-src
+	scripts/crossing_sim.sh --src $(UNMENDED_SRC) --out $(CHECKS)/crossing_unmended
 
 four-state:
-	scripts/four_state_sim.sh --out $(CHECKS)/four_state $(if $(TOP_CHECK_SRC),--src $(TOP_CHECK_SRC))
+	scripts/four_state_sim.sh --out $(CHECKS)/four_state --src $(TOP_CHECK_SRC)
 
 em-pfb:
 	python3 scripts/check_grid_em_signoff.py --config signoff/$(PFB_LEVEL).toml \
@@ -727,13 +705,13 @@ antenna-pfb:
 # Sign-off of every level
 # ============================================================================
 
-# Both levels from their RTL to GDS, the ECO on the top, the views, the
-# sign-off command on each of the three levels and the own checks
+# Both levels from their RTL to GDS, their fill levels, the views, the
+# sign-off command on each of the four levels and the own checks
 # (scripts/make_signoff.sh). Every step runs, and the target fails at the
 # end if one failed. The steps' exit status is kept in
 # $(CHECKS)/signoff.status. SIGNOFF_RECORD names the levels whose sign-off
-# writes runs/signoff.csv (bfn_pfb, bfn_top, bfn_top_eco, or 1 for all);
-# the others are checked against it.
+# writes runs/signoff.csv (bfn_pfb, bfn_top, bfn_pfb_fill, bfn_top_fill, or
+# 1 for all); the others are checked against it.
 SIGNOFF_CORES ?= 8
 
 .PHONY: signoff build-pfb build-top
@@ -786,16 +764,16 @@ handoff:
 CI_CORES ?= 8
 CI_DIR    = build/ci
 
-.PHONY: ci ci-model ci-cases ci-function ci-function-top ci-function-pfb-eco ci-flow cases
+.PHONY: ci ci-model ci-cases ci-function ci-function-top ci-function-pfb ci-flow cases
 ci: ci-model ci-cases eco-src
 	mkdir -p $(CI_DIR)
 	$(MAKE) ci-function-top > $(CI_DIR)/function_top.log 2>&1 & top=$$!; \
-	$(MAKE) ci-function-pfb-eco > $(CI_DIR)/function_pfb_eco.log 2>&1 & pfb_eco=$$!; \
+	$(MAKE) ci-function-pfb > $(CI_DIR)/function_pfb.log 2>&1 & pfb=$$!; \
 	$(MAKE) ci-flow > $(CI_DIR)/flow.log 2>&1 & flow=$$!; \
-	wait $$top; top_status=$$?; wait $$pfb_eco; pfb_eco_status=$$?; wait $$flow; flow_status=$$?; \
-	cat $(CI_DIR)/function_top.log $(CI_DIR)/function_pfb_eco.log $(CI_DIR)/flow.log; \
-	echo "CI function checks: top exit $$top_status, partition and ECO exit $$pfb_eco_status; flow checks: exit $$flow_status"; \
-	test $$top_status -eq 0 && test $$pfb_eco_status -eq 0 && test $$flow_status -eq 0
+	wait $$top; top_status=$$?; wait $$pfb; pfb_status=$$?; wait $$flow; flow_status=$$?; \
+	cat $(CI_DIR)/function_top.log $(CI_DIR)/function_pfb.log $(CI_DIR)/flow.log; \
+	echo "CI function checks: top exit $$top_status, partition exit $$pfb_status; flow checks: exit $$flow_status"; \
+	test $$top_status -eq 0 && test $$pfb_status -eq 0 && test $$flow_status -eq 0
 
 ci-model:
 	python3 model/test_model.py
@@ -810,24 +788,22 @@ ci-cases:
 	diff -r -q -x README.rst tests/cases $(CI_DIR)/cases
 
 # Two chains of about equal length, each at 4 threads beside the flow's 8.
-# The fill levels list the same design files as bfn_pfb and bfn_top_eco, so
+# The fill levels list the same design files as bfn_pfb and bfn_top, so
 # their bench and mutants are those runs.
-ci-function: ci-function-top ci-function-pfb-eco
+ci-function: ci-function-top ci-function-pfb
 
 ci-function-top:
 	signoff run signoff/bfn_top.toml --only lock,design,bench,mutants,coverage -j 4 \
 	  --out build/signoff/ci_top_function
-	scripts/four_state_sim.sh --out $(CI_DIR)/four_state
-	scripts/four_state_sim.sh --out $(CI_DIR)/four_state_eco --src $(ECO_SRC)
 	$(MAKE) sram-faults CHECKS=$(CI_DIR)
 
-ci-function-pfb-eco:
+ci-function-pfb:
 	signoff run signoff/bfn_pfb.toml --only lock,design,bench,mutants,coverage -j 4 \
 	  --out build/signoff/ci_pfb_function
-	signoff run signoff/bfn_top_eco.toml --only lock,design,bench,mutants -j 4 \
-	  --out build/signoff/ci_eco_function
 	signoff run signoff/bfn_pfb_fill.toml --only lock,design --out build/signoff/ci_pfb_fill_function
 	signoff run signoff/bfn_top_fill.toml --only lock,design --out build/signoff/ci_top_fill_function
+	scripts/four_state_sim.sh --out $(CI_DIR)/four_state --src $(ECO_SRC)
+	$(MAKE) taps-sim CHECKS=$(CI_DIR)
 
 # Partition through global and detailed placement, its checks, views of the
 # placed partition for the top's synthesis, and both levels' early runs
@@ -842,8 +818,5 @@ ci-flow:
 	$(MAKE) NUM_CORES=$(CI_CORES) synth-top
 	signoff run signoff/bfn_top.toml --early $(TOP_RESULTS)/1_2_yosys.v \
 	  -D pfb_views=$(PFB_VIEWS) --out build/signoff/ci_top_early
-	$(MAKE) NUM_CORES=$(CI_CORES) synth-eco
-	signoff run signoff/bfn_top_eco.toml --early $(ECO_RESULTS)/1_2_yosys.v \
-	  -D pfb_views=$(PFB_VIEWS) --out build/signoff/ci_eco_early
-	signoff run signoff/bfn_top_fill.toml --early $(ECO_RESULTS)/1_2_yosys.v \
+	signoff run signoff/bfn_top_fill.toml --early $(TOP_RESULTS)/1_2_yosys.v \
 	  -D pfb_views=$(PFB_VIEWS) --out build/signoff/ci_top_fill_early

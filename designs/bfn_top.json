@@ -1,38 +1,38 @@
 {
   "top": "bfn_top",
   "files": [
-    "rtl/lib/bist_march.v",
-    "rtl/lib/cell_clkgate.v",
-    "rtl/lib/cell_rst_sync.v",
-    "rtl/lib/cell_sync.v",
-    "rtl/lib/sram_1p_256x16.v",
-    "rtl/lib/sram_1p_256x32.v",
-    "rtl/lib/sram_1p_256x48.v",
-    "rtl/lib/sram_2p_256x32.v",
-    "rtl/pfb/bfn_pfb.v",
-    "rtl/pfb/pfb_afft.v",
-    "rtl/pfb/pfb_ana.v",
-    "rtl/pfb/pfb_bist.v",
-    "rtl/pfb/pfb_coef.v",
-    "rtl/pfb/pfb_fft16.v",
-    "rtl/pfb/pfb_io.v",
-    "rtl/pfb/pfb_mac.v",
-    "rtl/pfb/pfb_sfft.v",
-    "rtl/pfb/pfb_syn.v",
-    "rtl/top/bfn_cfg.v",
-    "rtl/top/bfn_colin.v",
-    "rtl/top/bfn_ctin.v",
-    "rtl/top/bfn_ctout.v",
-    "rtl/top/bfn_lane_fifo.v",
-    "rtl/top/bfn_mbist.v",
-    "rtl/top/bfn_ofifo.v",
-    "rtl/top/bfn_sched.v",
-    "rtl/top/bfn_sdf.v",
-    "rtl/top/bfn_sfft.v",
-    "rtl/top/bfn_tap.v",
-    "rtl/top/bfn_timer.v",
-    "rtl/top/bfn_top.v",
-    "rtl/top/bfn_twid.v"
+    "build/eco/src/rtl/lib/bist_march.v",
+    "build/eco/src/rtl/lib/cell_clkgate.v",
+    "build/eco/src/rtl/lib/cell_rst_sync.v",
+    "build/eco/src/rtl/lib/cell_sync.v",
+    "build/eco/src/rtl/lib/sram_1p_256x16.v",
+    "build/eco/src/rtl/lib/sram_1p_256x32.v",
+    "build/eco/src/rtl/lib/sram_1p_256x48.v",
+    "build/eco/src/rtl/lib/sram_2p_256x32.v",
+    "build/eco/src/rtl/pfb/bfn_pfb.v",
+    "build/eco/src/rtl/pfb/pfb_afft.v",
+    "build/eco/src/rtl/pfb/pfb_ana.v",
+    "build/eco/src/rtl/pfb/pfb_bist.v",
+    "build/eco/src/rtl/pfb/pfb_coef.v",
+    "build/eco/src/rtl/pfb/pfb_fft16.v",
+    "build/eco/src/rtl/pfb/pfb_io.v",
+    "build/eco/src/rtl/pfb/pfb_mac.v",
+    "build/eco/src/rtl/pfb/pfb_sfft.v",
+    "build/eco/src/rtl/pfb/pfb_syn.v",
+    "build/eco/src/rtl/top/bfn_cfg.v",
+    "build/eco/src/rtl/top/bfn_colin.v",
+    "build/eco/src/rtl/top/bfn_ctin.v",
+    "build/eco/src/rtl/top/bfn_ctout.v",
+    "build/eco/src/rtl/top/bfn_lane_fifo.v",
+    "build/eco/src/rtl/top/bfn_mbist.v",
+    "build/eco/src/rtl/top/bfn_ofifo.v",
+    "build/eco/src/rtl/top/bfn_sched.v",
+    "build/eco/src/rtl/top/bfn_sdf.v",
+    "build/eco/src/rtl/top/bfn_sfft.v",
+    "build/eco/src/rtl/top/bfn_tap.v",
+    "build/eco/src/rtl/top/bfn_timer.v",
+    "build/eco/src/rtl/top/bfn_top.v",
+    "build/eco/src/rtl/top/bfn_twid.v"
   ],
   "inc": [],
   "clocks": [
@@ -72,11 +72,11 @@
   "bench": {
     "top": "bfn_tb",
     "files": [
-      "tb/bfn_tb.sv"
+      "build/eco/src/tb/bfn_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "build/eco/src/tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
@@ -108,7 +108,8 @@
   "flow": {
     "config": "flow/top/config.mk",
     "sdc": [
-      "flow/top/bfn_top.sdc"
+      "flow/top/bfn_top.sdc",
+      "eco/tdo_en.sdc"
     ]
   },
   "goal": {

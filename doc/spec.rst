@@ -676,12 +676,11 @@ and the lane FIFOs hold 432 storage flops.
 11 Base layers for tapeout
 ==========================
 
-Release 1.2 makes the base layers final for the chip's tapeout. It
-changes no function. Two levels start from frozen databases and ship:
-``bfn_pfb_fill`` from the final database of the 1.0.1 partition, and
-``bfn_top_fill`` from that of ``bfn_top_eco``, with ``bfn_pfb_fill`` as its
-four partitions. ``bfn_pfb``, ``bfn_top`` and ``bfn_top_eco`` are still
-built and signed off as their starts. The steps of each fill level are
+The base layers are final for the chip's tapeout. Two fill levels start
+from final databases and ship: ``bfn_pfb_fill`` from that of the 1.0.1
+partition, and ``bfn_top_fill`` from that of ``bfn_top``, with
+``bfn_pfb_fill`` as its four partitions. ``bfn_pfb`` and ``bfn_top`` are
+still built and signed off as their starts. The steps of each fill level are
 given in the following table, in their order.
 
 ================  ==========================================================

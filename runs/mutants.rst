@@ -307,3 +307,31 @@ are not part of the repository. With all three stimuli in the bench,
 seed 2 would catch 24 of 30 (80 %) and seed 3 25 of 30 (83.3 %) in the
 all set, still under the bar. The rest of the gap is made of survivors
 that are equivalent by reading but undecided by the mutant tool.
+
+7 Top with the mends
+====================
+
+``bfn_top`` is built from the patched copy (run record top_mends_1). Its
+sign-off run ``--only lock,design,bench,mutants,coverage`` with the default
+draw caught 27 of 30 (90 %) in the all set and 17 of 20 (85 %) in control,
+with 98.4 % of lines and 97.3 % of branches. Of the six survivors, 2, 4,
+17 and 90 are those of section 4, and 93 (the case match of ``ST_LEAVE``
+inverted in ``u_pfb3``'s March engine) is of the same engine as 92
+there. Survivor 91 is new:
+
+=====  =========================================================================
+Draw   Survivor
+=====  =========================================================================
+91     ``run_update || status_update`` stuck at 1 in the load of ``req_run_q``
+       and ``req_inject_q``, which then also load 0 whenever no request is
+       pending
+=====  =========================================================================
+
+At the pins this changes nothing, because without a reset the request
+stays pending until the core has seen it fall. Under ``trst_n`` the TAP
+drops the request and clears its acknowledge synchronizer at once, so the
+bits can change while the core still sees the request. The mutant,
+applied by hand to a copy of the patched sources, fails ``make
+crossing-sim`` at 58 points under ``trst_n`` of 2 cycles and 56 of 5
+cycles (``req_run went to 0 with the core synchronizer at 10``). The
+sign-off bench cannot see it, since it holds no probe inside the design.

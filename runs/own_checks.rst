@@ -334,3 +334,25 @@ clock reconvergence pessimism. Flat timing reads the two extractions into
 two named parasitic sets, because unnamed ``-min`` and ``-max`` reads with
 ``-path`` replace one another and left 8 drivers of the top without
 parasitics.
+
+11 Checks of the top's mends
+============================
+
+The three tests of the top's mends were run on the copy of the sources
+without the mends (``make unmended-src``), which is the broken input they
+guard against, and on the patched copy. The taps and crossing scripts
+were also run on missing inputs and a short time-out. The results are
+given in the following table (run record top_mends_1).
+
+========================  ==============================================  ==============================================================
+Check                     Broken input                                    Result
+========================  ==============================================  ==============================================================
+bench run ``packets``     sources without eco/pending_rtl.patch           ``BENCH FAIL``, six CFG_STATUS reads of the c7 and c8 headers
+                                                                          differ, sign-off's bench 16 of 17
+taps_sim.sh               sources without the mends                       ``FAIL taps-sim: TAPS 6 7 failed``, exit 1
+taps_sim.sh               ``TAPS_SIM_SECONDS=3``; no iverilog on PATH;    ``vvp ran longer than 3 s``; ``FAIL missing tool iverilog``;
+                          a missing case file                             ``FAIL: case ... is missing or empty``, exit 1
+crossing_sim.sh           sources without the mends                       ``FAIL 2000 crossing violations``, exit 1
+crossing_sim.sh           ``--src`` of a missing folder; no PDK_ROOT;     ``FAIL no sources``; ``FAIL no kit``; ``FAIL time-out after 5 s``,
+                          ``CROSSING_SECONDS=5``                          exit 1
+========================  ==============================================  ==============================================================

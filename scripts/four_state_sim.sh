@@ -62,10 +62,12 @@ done
 # File list
 # ----------------------------------------------------------------------------
 
+# The design lists the patched copy, whose file names are taken here
+# relative to the source root
 mapfile -t LISTED < <(python3 -c '
 import json
 for name in json.load(open("designs/bfn_top.json"))["files"]:
-    print(name)
+    print(name.removeprefix("build/eco/src/"))
 ') || fail "designs/bfn_top.json has no file list" "no file list"
 [ ${#LISTED[@]} -gt 0 ] || fail "designs/bfn_top.json lists no files" "no file list"
 RTL_FILES=("${LISTED[@]/#/$SOURCE_ROOT}")

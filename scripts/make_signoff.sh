@@ -14,9 +14,8 @@ checks=build/checks
 status=$checks/signoff.status
 
 # SIGNOFF_RECORD names the levels whose sign-off writes runs/signoff.csv
-# (--record): bfn_pfb, bfn_top, bfn_top_eco, bfn_pfb_fill, bfn_top_fill, or
-# 1 for all five. A level not named is checked against the figures already
-# recorded.
+# (--record): bfn_pfb, bfn_top, bfn_pfb_fill, bfn_top_fill, or 1 for all
+# four. A level not named is checked against the figures already recorded.
 recording() {
     case " ${SIGNOFF_RECORD:-} " in
         *" 1 "* | *" $1 "*) echo --record ;;
@@ -40,9 +39,9 @@ step() {
     return $result
 }
 
-# The own checks run on the fill levels of release 1.2, which ship: the
-# filled partition and the filled top with the ECO's patched RTL and bench
-step eco-src make --no-print-directory eco-src
+# The own checks run on the fill levels, which ship: the filled partition
+# and the filled top with the patched RTL and bench
+step eco-src make --no-print-directory eco-src unmended-src
 
 # ----------------------------------------------------------------------------
 # Partition and its fill level
@@ -65,7 +64,7 @@ partition_fill() {
     step antenna-pfb make --no-print-directory antenna-pfb
 }
 partition_checks() {
-    for check in check-floorplan-pfb four-state sram-faults; do
+    for check in check-floorplan-pfb four-state sram-faults taps-sim crossing-sim; do
         step "$check" make --no-print-directory "$check"
     done
 }
@@ -74,26 +73,23 @@ partition_fill & fill=$!
 partition_checks & early=$!
 
 # ----------------------------------------------------------------------------
-# Top, its ECO and its fill level
+# Top and its fill level
 # ----------------------------------------------------------------------------
 
 step build-top make --no-print-directory build-top
-step build-eco make --no-print-directory build-eco
+
+# The top's LVS takes the partition's GDS as clean only once that
+# partition's own sign-off has passed. The top's sign-off then runs while
+# its fill level is built.
+(while kill -0 $side 2> /dev/null; do sleep 60; done
+ step signoff-top signoff run signoff/bfn_top.toml -j 2 $(recording bfn_top) --out build/signoff/bfn_top) & top=$!
 
 # The filled top needs the filled partition's views, which build-pfb-fill
-# writes before that level's sign-off. Its layout is built while the
-# partition's sign-off runs.
+# writes before that level's sign-off
 while [ ! -f build/pfb/views_fill/READY ] && kill -0 $fill 2> /dev/null; do
     sleep 60
 done
 step build-top-fill make --no-print-directory build-top-fill-layout
-
-# The tops' LVS takes the partition's GDS as clean only once that
-# partition's own sign-off has passed
-wait $side
-step signoff-top signoff run signoff/bfn_top.toml -j 2 $(recording bfn_top) --out build/signoff/bfn_top & top=$!
-step signoff-eco signoff run signoff/bfn_top_eco.toml -j 2 $(recording bfn_top_eco) \
-    --out build/signoff/bfn_top_eco & top_eco=$!
 
 # The views, the clock slew and the netlist simulations of the filled top
 # run beside the sign-offs
@@ -102,10 +98,10 @@ step views-top-fill make --no-print-directory NUM_CORES=4 views-top-fill clock-s
 
 # The filled top's sign-off checks inside the partitions, whose own
 # sign-off is open: its drc runs tiles of 8 to 19 GB beside the tool's
-# 12 GB (run top_fill_2). Started beside the two other tops' sign-offs, it
-# had the kernel kill signoff-eco for memory (make_signoff_9), so it starts
-# once they have ended. Its lvs reads the filled partition's sign-off.
-wait $top $top_eco
+# 12 GB (run top_fill_2). Beside another top's sign-off the kernel killed
+# one of them for memory (make_signoff_9), so it starts once the top's has
+# ended. Its lvs reads the filled partition's sign-off.
+wait $top
 while [ ! -f "$checks/signoff-pfb-fill.done" ] && kill -0 $fill 2> /dev/null; do
     sleep 60
 done

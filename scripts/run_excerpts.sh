@@ -27,7 +27,7 @@ echo "## steps of make signoff, commit $(git -C "$clone" rev-parse --short HEAD)
 grep -E '^[0-9]{2}:[0-9]{2} [a-z0-9-]+ exit [0-9]+ after' "$log" | paths
 grep -E '^rc [0-9]+$' "$log" | sed 's/^rc /make signoff exit status /'
 
-for pair in pfb:bfn_pfb top:bfn_top eco:bfn_top_eco pfb-fill:bfn_pfb_fill top-fill:bfn_top_fill; do
+for pair in pfb:bfn_pfb top:bfn_top pfb-fill:bfn_pfb_fill top-fill:bfn_top_fill; do
     step=signoff-${pair%%:*}
     level=${pair#*:}
     file=$clone/build/checks/$step.log

@@ -2,8 +2,8 @@
 # bfn_top.shared.toml : modes, budgets and design facts of both top levels
 # ============================================================================
 
-# Included by bfn_top.toml (release 1.0.1) and bfn_top_eco.toml (the TDO
-# enable ECO on it). Each sets the variable pfb_views and its own modes.
+# Included by bfn_top.toml and bfn_top_fill.toml (its fill level). Each
+# sets the variable pfb_views and its own modes.
 
 # ============================================================================
 # Port budgets
@@ -37,6 +37,11 @@ input_ns  = [0.0, 45.0]
 [[timing.port]]
 name      = "tdo"
 modes     = ["shift"]
+output_ns = [0.0, 45.0]
+
+# The pad enable has the budget of tdo in every mode
+[[timing.port]]
+name      = "tdo_en"
 output_ns = [0.0, 45.0]
 
 # ============================================================================
@@ -138,7 +143,7 @@ reason = "TAP request, tck to clk"
 [[crossing]]
 scheme = "qualified"
 from   = ["u_tap.req_run", "u_tap.req_inject"]
-reason = "TAP request kind and inject bit, held while the request is high"
+reason = "TAP request kind and inject bit, registers without reset that load only at the TCK edge that raises the request, so they are stable while the core can see it high"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -148,7 +153,7 @@ reason = "core acknowledge, clk to tck"
 [[crossing]]
 scheme = "qualified"
 from   = ["u_mbist.hold"]
-reason = "status holding register, held while the acknowledge is high"
+reason = "status holding register without reset, loaded one clk cycle before the acknowledge rises and at no other time, so it is stable while the TAP can see the acknowledge high"
 
 [[crossing]]
 scheme = "reset"

@@ -30,12 +30,12 @@ gds   = "$top_run/6_final.gds"
 # The SDC picks clocks and case analysis from SIGNOFF_MODE
 [[mode]]
 name = "func"
-sdc  = ["flow/top/bfn_top.sdc"]
+sdc  = ["flow/top/bfn_top.sdc", "eco/tdo_en.sdc"]
 
 [[mode]]
 name = "mbist"
-sdc  = ["flow/top/bfn_top.sdc"]
+sdc  = ["flow/top/bfn_top.sdc", "eco/tdo_en.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["flow/top/bfn_top.sdc"]
+sdc  = ["flow/top/bfn_top.sdc", "eco/tdo_en.sdc"]

@@ -10,8 +10,8 @@ design  = "$design"
 patience = 4
 
 [vars]
-design    = "designs/bfn_top_eco.json"
-start_run = "build/top/results/ihp-sg13g2/bfn_top/eco"
+design    = "designs/bfn_top.json"
+start_run = "build/top/results/ihp-sg13g2/bfn_top/base"
 top_run   = "build/top/results/ihp-sg13g2/bfn_top/fill"
 pfb_views = "build/pfb/views_fill"
 
@@ -19,8 +19,8 @@ pfb_views = "build/pfb/views_fill"
 # Files
 # ============================================================================
 
-# The layout is the TDO enable ECO with narrowed straps, spares, decaps and
-# fill, so its netlist is compared with the ECO's synthesis. The kit's
+# The layout is the top with narrowed straps, spares, decaps and fill, so
+# its netlist is compared with the top's synthesis. The kit's
 # density deck stays out of drc, because three of its windows lie wholly in
 # the empty keep-out; the project's density check runs it instead.
 [files]
@@ -46,23 +46,14 @@ name = "shift"
 sdc  = ["flow/top/bfn_top.sdc", "eco/tdo_en.sdc"]
 
 # ============================================================================
-# Port budgets
-# ============================================================================
-
-# The pad enable has the budget of tdo in every mode
-[[timing.port]]
-name      = "tdo_en"
-output_ns = [0.0, 45.0]
-
-# ============================================================================
 # Frozen start
 # ============================================================================
 
 [frozen]
 start  = "$start_run/6_final.odb"
 keep   = ["outline", "placement", "pins", "pin_order", "ports", "clock_tree"]
-except = ["spare_*_dfrbpq_*", "fanout16075", "place12846", "place13449"]
-reason = "the spare flops are new registers whose clock pins are tied low through tie cells, so no clock reaches them and the tree is unchanged; fanout16075, place12846 and place13449 were sized up by the timing repair ahead of the fill and grew into a neighbour, so the legalizer moved them (run record top_fill_2, section 2)"
+except = ["spare_*_dfrbpq_*", "_25037_"]
+reason = "the spare flops are new registers whose clock pins are tied low through tie cells, so no clock reaches them and the tree is unchanged; _25037_ was sized up by the timing repair ahead of the fill (sg13g2_nor2_1 to sg13g2_nor2_2) and grew into a neighbour, so the legalizer moved it by 7.68 um (run record top_mends_2, section 3)"
 
 # ============================================================================
 # Goals of the fill level
@@ -86,11 +77,11 @@ max    = 0
 figure = "cells_resized"
 max    = 20
 
-# Only resized cells that grew into a neighbour move: the three named in
+# Only resized cells that grew into a neighbour move: the one named in
 # [frozen]
 [[goal]]
 figure = "cells_moved"
-max    = 3
+max    = 1
 
 # Each net of the level's own (70 tie nets, and at most 50 nets of the
 # repair's cells) and at most two neighbours that the router moves for each

@@ -37,6 +37,10 @@ export ADDITIONAL_GDS       += $(wildcard $(PFB_VIEWS)/bfn_pfb.gds)
 # slang takes every cell of ADDITIONAL_LIBS as a black box
 export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
 
+# The partition's cell has no parameters, because bfn_pfb is hardened at the
+# top's TAPS of 8, so the TAPS override on its instances is dropped here
+export SYNTH_SLANG_ARGS = -Wno-undefined-param-override
+
 # ============================================================================
 # Floorplan
 # ============================================================================

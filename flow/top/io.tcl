@@ -80,5 +80,5 @@ foreach pin $lane_pins {
 set margin        $::env(FLOORPLAN_MARGIN)
 set keepout_south [expr {2.0 * [um [$die yMax]] / 3.0}]
 set_io_pin_constraint \
-    -pin_names [ports_matching {beam_* fclk frst_n tck trst_n tms tdi tdo test_mode scan_*}] \
+    -pin_names [ports_matching {beam_* fclk frst_n tck trst_n tms tdi tdo tdo_en test_mode scan_*}] \
     -region right:${margin}-[expr {$keepout_south - $margin}]
