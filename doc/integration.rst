@@ -17,11 +17,11 @@ corner). Its signal pins lie on the west and east edges, and its supply
 enters at twelve landings on TopMetal2. The process monitor's keep-out
 takes the north-east ninth of the outline. The figures of this note come
 from the whole run make_signoff_6 (release 1.0.1) and its grid report, unless a
-row names another run. The top of release 1.1 is the ECO level
-``bfn_top_eco``, which adds the port ``tdo_en`` (section 2.1). In the run
-make_signoff_7 on that level, the clock arrivals moved by at most 1 ps
-and the drop, fill margin and power were unchanged, the grid current to
-within 0.01 mA.
+row names another run. The top of release 1.2.1 is laid out again from
+its mended sources, which include the port ``tdo_en`` (section 2.1), so
+the clock arrivals of section 3.2 and the drop and grid current of
+section 6 are those of the earlier layout until the next whole run
+measures them (run record top_mends_2).
 
 2 Pins
 ======
@@ -29,7 +29,7 @@ within 0.01 mA.
 2.1 Top level
 -------------
 
-The pins of the abstract (bfn_top.lef, written by ``make views-eco``) are
+The pins of the abstract (bfn_top.lef, written by ``make views-top-fill``) are
 given in the following table by edge and layer. Both edges hold pins only
 in the spans given, and the north and south edges hold none. ``clk``,
 ``fclk`` and ``tck`` are USE CLOCK.
@@ -58,21 +58,21 @@ that is one track pitch (0.42 um) wider than the pin. A router reaches
 each signal pin in the plane of its layer from outside the edge. In a
 scratch design with the abstract placed in a larger die, the detailed
 router's pin access found an access point on all 298 signal pins
-(flow/top/pin_access.tcl, run in ``make views-eco``).
+(flow/top/pin_access.tcl, run in ``make views-top`` and ``make
+views-top-fill``).
 
 The pin of ``tdo_en``, the enable of the chip's TDO driver, lies on the
-east edge on Metal3 at y = 1,248.14 um (lower edge), three tracks above
-``tdo``. Its path matches that of ``tdo`` cell for cell (a register on the
-same clock leaf, a wire buffer and a port buffer), so both change together
-at the pad. The Liberty arcs of the two
-ports are given in the following table, as the rise delay from tck's
-falling edge at the smallest load of the views.
+east edge on Metal3 at y = 1,172.96 um (lower edge), six tracks above
+``tdo``. Both are registered on the falling edge of ``tck``. The Liberty
+arcs of the two ports are given in the following table, as the rise
+delay from tck's falling edge at the smallest load of the filled top's
+views (run record top_mends_2).
 
 ==========  ==============  ==============  ==============
 Port        slow            typ             fast
 ==========  ==============  ==============  ==============
-``tdo``     1.675 ns        1.032 ns        0.661 ns
-``tdo_en``  1.746 ns        1.072 ns        0.683 ns
+``tdo``     2.436 ns        1.477 ns        0.814 ns
+``tdo_en``  1.355 ns        0.865 ns        0.545 ns
 ==========  ==============  ==============  ==============
 
 2.2 Partition
@@ -190,7 +190,7 @@ any layer through TopMetal2, and no supply tap lies in or beside it. The
 chip must not route its own supply or signals over the rest of the block,
 and in the keep-out it may place only the monitor and its connections.
 The abstract has no pin and no obstruction in the keep-out on any layer,
-and the views check of ``make views-eco`` fails on any shape there.
+and the views check of ``make views-top`` fails on any shape there.
 
 5 Test
 ======
@@ -291,10 +291,11 @@ from the package to the landings is not part of these figures.
 The hand-off views are built by ``make signoff`` and gathered by ``make
 handoff`` into build/handoff with a manifest (file, size, SHA-256,
 producing run and commit). The target stops if a view is missing, older
-than the database it comes from, or not the one that sign-off read. In
-release 1.2 the views come from the fill levels ``bfn_pfb_fill`` and
-``bfn_top_fill``, which the manifest names (``TOP_LEVEL=bfn_top_eco`` takes
-those of release 1.1). The views are listed in the following table.
+than the database it comes from, or not the one that sign-off read. The
+views come from the fill levels ``bfn_pfb_fill`` and ``bfn_top_fill``,
+which the manifest names (``TOP_LEVEL=bfn_top`` takes those of the
+unfilled top and partition). The views are listed in the following
+table.
 
 ================================  ===============================================================
 File                              Made by
@@ -310,7 +311,7 @@ File                              Made by
                                   one without fill, the worse case for hold
 ``bfn_top.v``, ``bfn_pfb.v``      final netlists of the fill levels, with the spare cells
 ``*_slow.spef``, ``*_fast.spef``  the fill timing check's extraction with the fill tied to VSS
-                                  (``make fill-timing``); at release 1.1, sign-off's
+                                  (``make fill-timing``); with ``TOP_LEVEL=bfn_top``, sign-off's
 ``*_func/mbist/shift.sdc``        write_sdc after each level's SDC was read for the mode
 ``grid_report.*``                 scripts/grid_report.py on both sign-off runs
 ``netlist_sim/*.log``             BIST and TAP runs of the final netlists (``make netlist-sim``)
@@ -438,8 +439,7 @@ Top-level drop                              each partition as its abstract with 
 10 Open items
 =============
 
-The sign-off record of release 1.1 has no open item. The fill levels of
-release 1.2 are open in sign-off on the partition's TopMetal2 density
+The fill levels are open in sign-off on the partition's TopMetal2 density
 alone and on what follows from it at the top (signoff/pending): the
 partition has no TopMetal2 of its own, so TM2.c fails at the partition.
 Sign-off at the top takes the partition's GDS as clean only from a
@@ -460,4 +460,8 @@ Antenna data          neither abstract carries antenna figures, so the chip's an
                       check must read the GDS at the block's pins
 Chip supply           the drop from the package to the landings, and the package
                       itself, are outside the block's 2%
+Core reset length     an ``rst_n`` of 16 to 22 ``clk`` cycles that falls just after the
+                      TAP has taken the acknowledge can change the status holding
+                      register at the TAP's snapshot (signoff/pending, crossing-sim);
+                      the sweep found no such point at 23, 24 or 40 cycles
 ====================  ==================================================================

@@ -1,50 +1,75 @@
 .. ===========================================================================
-   release.rst : contents and open items of release 1.2
+   release.rst : contents and open items of release 1.2.1
    ===========================================================================
 
 ###############################
-jijiga-bfn release 1.2
+jijiga-bfn release 1.2.1
 ###############################
 
 1 Release
 =========
 
-Release 1.2 makes the base layers final for the chip's tapeout and
-changes no function (specification, section 11). Two fill levels start
-from the frozen databases of release 1.1 and are the released levels:
-``bfn_pfb_fill``, from the final database of the 1.0.1 partition, and
-``bfn_top_fill``, from that of ``bfn_top_eco``, with ``bfn_pfb_fill`` as
-its four partitions. Each adds spare cells, a timing repair for the
-fill's capacitance, decaps on free row sites, metal fill in the database
-and Activ and GatPoly fill in its GDS; the top narrows its TopMetal2
-straps from 24 to 16 um first. ``bfn_pfb``, ``bfn_top`` and
-``bfn_top_eco`` are still built and signed off, as the starts of the
-fill levels.
+Release 1.2.1 mends three faults of the top's RTL and lays the top out
+again. The four partitions take the top's TAPS, so the bank at TAPS = 6
+or 7 sums TAPS taps. A configuration beat is judged against the swap's
+pending state at its own pin cycle, so a header in the last two pin
+cycles of frame F + 1 is dropped while a swap is pending (interface
+specification, section 4.2). The request kind and inject bits of the TAP
+and the core's status holding register have no reset, so ``trst_n`` and
+``rst_n`` no longer change them under their qualifier. The mends are
+patches in eco/ on a copy of rtl/, which stays as frozen for 1.0.1, and
+the partition's RTL does not change. At TAPS = 8 the synthesized netlist
+is unchanged by the TAPS mend (run record top_mends_1).
 
-The release commit is 3353a93. Its figures come from the whole run
-make_signoff_10, made from a clean clone of that commit beside the locked
-limits, with build/ empty, an empty HOME and SIGNOFF_RECORD unset, so
-that every level checked lock and its figures against runs/signoff.csv.
-The three start levels gave SIGNOFF PASS with lock and record checked:
-``bfn_pfb`` (30 checks, record 15 of 15), ``bfn_top`` (31 checks, record
-16 of 16) and ``bfn_top_eco`` (32 checks, frozen 7 of 7, goals 7 of 7,
-record 16 of 16). Both fill levels gave SIGNOFF OPEN, on items listed in
-signoff/pending (section 4), so release 1.2 is not signed off:
-``bfn_pfb_fill`` (30 checks passed, lock, frozen 7 of 7, goals 7 of 7 and
-record 15 of 15 among them; open: drc on TM2.c) and ``bfn_top_fill`` (29
-passed, lock, frozen 7 of 7, goals 8 of 8 and record 16 of 16 among them;
-open: drc and lvs inside the partitions, and levels). The final DEFs of
-all five levels are identical by MD5 to the development builds recorded
-in pfb_fill_2, top_fill_2 and make_signoff_8. Of the project's own
-checks on the fill levels, every one passed but view-arcs, a listed miss
-(section 4). The top's density check passed (50 markers, all in windows over the keep-out; TopMetal2 53.44% over the die less the keep-out). The top's strict antenna check passed in 57 minutes (no gate over 200 without a diode). The run took 7 h 27 min, from 02:36 to 10:03; ``make signoff`` ended with exit status 2, from view-arcs alone.
+``bfn_top`` is built from the patched copy, which also holds the TDO
+enable of release 1.1, so the ECO level ``bfn_top_eco`` is no longer
+built. Its script eco/tdo_en.tcl stays in eco/ and runs at commit 4af9bd7
+(``make build-eco``). ``bfn_top_fill`` is built on the new top with the
+fill level's steps of release 1.2. The partition levels ``bfn_pfb`` and
+``bfn_pfb_fill`` are those of release 1.2.
 
-2 Changes since 1.1
+The figures of this release come from development runs on commit 4a0d27d
+in a checkout whose build folder was empty (run records top_mends_1 and
+top_mends_2). ``bfn_pfb`` gave SIGNOFF PASS (30 checks), ``bfn_pfb_fill``
+SIGNOFF OPEN on TM2.c as in release 1.2 (30 passed), and ``bfn_top``
+SIGNOFF PASS (30 checks, figures recorded). The filled top's sign-off,
+its records and the own checks are given in sections 4 and 5. No whole
+``make signoff`` from a clean clone has been made of release 1.2.1, so
+it is not signed off.
+
+2 Changes since 1.2
 ===================
 
-The changes since release 1.1 are given in the following table. The RTL,
-the benches and the build scripts of the three earlier levels are
-unchanged.
+The changes since release 1.2 are given in the following table.
+
+=====================  ==============================================================
+Part                   Change
+=====================  ==============================================================
+RTL mends              eco/taps_rtl.patch, eco/pending_rtl.patch,
+                       eco/crossing_rtl.patch on ``bfn_top``, ``bfn_cfg``,
+                       ``bfn_tap`` and ``bfn_mbist``, applied after the TDO enable
+                       patch (``make eco-src``); ``make unmended-src`` leaves them out
+Tests                  a header at every cycle of slot 15 of frame F + 1 in the
+                       bench's packets run; ``make taps-sim`` (TAPS 6, 7 and 8
+                       against the model); ``make crossing-sim`` (the qualified TAP
+                       crossings under both resets in every phase of a handshake)
+Top                    laid out again from the patched copy; ``tdo_en`` is placed
+                       by the pin placer, six tracks above ``tdo``
+Fill level of the top  built on the new top; its frozen table names the one cell
+                       that the repair moved
+Sign-off               signoff/bfn_top.toml takes the patched design and the
+                       ``tdo_en`` budget; the crossing reasons of the kind, inject
+                       and holding registers state their loading without reset;
+                       signoff/bfn_top_eco.toml is removed
+make signoff           four levels; the ECO build and its sign-off are gone, and
+                       the top's sign-off runs while its fill level is built
+Documents              interface specification sections 4, 5, 6 and 8 state eleven
+                       outcomes that were open; integration notes refer to it
+=====================  ==============================================================
+
+The changes of release 1.2 against release 1.1, which brought the fill
+levels, are given in the following table. They left the RTL, the benches
+and the build scripts of the three earlier levels unchanged.
 
 =====================  ==============================================================
 Part                   Change
@@ -109,11 +134,12 @@ RTL                    rtl/lib (wrappers, BIST engines), rtl/pfb (partition),
                        assertion code in the SRAM wrappers
 Benches                tb/bfn_tb.sv (sign-off bench), tb/sram_probes.sv (SRAM
                        probes of the own runs), four-state and scan benches
-ECO                    eco/ (RTL and bench patches for ``tdo_en``, the ECO
-                       script on the routed 1.0.1 top, its SDC)
-Flow                   flow/ (constraints and hooks by level, the top's ECO,
-                       flow/fill/ for the fill levels)
-Sign-off               signoff/ (configuration of five levels, locked limits,
+Patches                eco/ (RTL and bench patches for ``tdo_en``, the three
+                       mends of the top and their tests, the SDC of ``tdo_en``;
+                       the ECO script of release 1.1, not run)
+Flow                   flow/ (constraints and hooks by level, the top's timing
+                       repair after routing, flow/fill/ for the fill levels)
+Sign-off               signoff/ (configuration of four levels, locked limits,
                        open items)
 Own checks             scripts/ and the Makefile targets that make signoff runs
 Records                runs/ (run table, run records, sign-off record, pictures)
@@ -129,21 +155,20 @@ and the logs of the BIST and TAP runs of the final netlists, with a
 manifest of sizes, checksums, producing runs, the commit, the levels and
 the release. On make_signoff_10 it gave PASS with 27 files, commit 3353a93, the
 verdicts of bfn_pfb_fill and bfn_top_fill OPEN and release 1.2 in its
-manifest.
+manifest. It has not been run on release 1.2.1.
 
 4 Open items
 ============
 
-signoff/pending holds four items, all of which the run showed as listed
-and none of which is met:
+signoff/pending holds five items. The first four are those of release
+1.2, and their figures are those of make_signoff_10 unless a run of
+release 1.2.1 is named:
 
 - ``bfn_pfb_fill``, drc TM2.c: the partition's TopMetal2 density is 0%
   against the 25% minimum, because that layer is the top's grid over the
   partition (specification, section 8.1), and fill there would lie under
-  the top's straps. The top's TopMetal2 (53.44% over the die less the
-  keep-out) is judged by the density check. The level is therefore
-  SIGNOFF OPEN, which the release's plan did not foresee: it asked for
-  SIGNOFF PASS with the density rules at the partition;
+  the top's straps. The top's TopMetal2 is judged by the density check.
+  The level is therefore SIGNOFF OPEN;
 - ``bfn_top_fill``, drc metal1_pin_Offgrid: sign-off vouches for a
   partition's GDS only from a passing run of that partition, so it checks
   the partitions inside, and there it flags the Metal1 pin shapes of the
@@ -155,28 +180,37 @@ and none of which is met:
 - view-arcs: at the fill levels the slow and typical Liberty views are
   written from the extraction with the fill, while the check holds them
   to sign-off's port slack, whose extraction leaves the fill out. 4 of 8
-  port checks of ``bfn_pfb_fill`` fail (all at the typical corner, by up
+  port checks of ``bfn_pfb_fill`` failed (all at the typical corner, by up
   to 0.033 ns) and 16 of 24 of ``bfn_top_fill`` (typical, and slow at the
-  TAP ports, by up to 0.23 ns). The checks of the fast views, written without fill,
-  pass.
+  TAP ports, by up to 0.23 ns). The checks of the fast views, written
+  without fill, passed;
+- crossing-sim: an ``rst_n`` of 16 to 22 ``clk`` cycles that falls just
+  after the TAP's first synchronizer stage has taken the acknowledge lets
+  the core refuse the request that is still high and copy the status
+  again, while the TAP still sees the earlier acknowledge and takes its
+  snapshot (95 of 442 sweep points at 16 cycles, run record top_mends_1,
+  section 4). The request kind and inject bits hold in every phase of
+  both resets.
 
-``bfn_top_fill`` is therefore SIGNOFF OPEN as well, on these two items
-and on its levels check, which reads the partition's open run.
+``bfn_top_fill`` is therefore SIGNOFF OPEN as well, on the two items of
+its own and on its levels check, which reads the partition's open run.
 
 The following weaknesses are known:
 
 - under the kit's Liberty revision 0.1.4 the partition's hold margin in
-  flat timing with fill is +0.003 ns at the fast corner, on input-port
+  flat timing with fill was +0.003 ns at the fast corner, on input-port
   paths of ``col_data`` (+0.044 ns under the platform's 0.1.3, which
-  sign-off reads);
-- in two of five further mutant draws of the ECO level (seeds 2 and 3)
-  fewer than 85% were caught (runs/mutants.rst, section 6), and one draw
-  found that the BIST snapshot of the TAP needs no reset to pass
-  (section 5). The bench is unchanged since release 1.1;
-- in the 1.0.1 databases that the fill levels start from, one gate at
-  the top and one in the partition stay within 10% of the antenna limit
-  by the router's reading (release 1.1 notes); the strict checks of the
-  fill levels' GDS pass every gate;
+  sign-off reads), in make_signoff_10;
+- the top's hold slack at the fast corner is +0.033 ns in sign-off of
+  ``bfn_top`` (+0.096 ns on the 1.0.1 top);
+- in two of five further mutant draws of the release 1.1 top (seeds 2
+  and 3) fewer than 85% were caught (runs/mutants.rst, section 6). With
+  the mends, survivor 91 of the default draw is caught only by
+  crossing-sim, which the mutant check does not run (runs/mutants.rst,
+  section 7);
+- one gate in the partition and one at the top (``hold17002/A``, 187.51 of
+  200 on Metal2) stay within 10% of the antenna limit by the router's
+  reading;
 - the slow-corner allowance of the view arcs check is up to 4% of the arc,
   because the flow's slow views use the kit's Liberty 0.1.4 and sign-off
   reads the platform's 0.1.3;
@@ -192,18 +226,18 @@ both Liberty revisions with the fill, the fill timing check at both
 levels, the grid report and current density at 1.25 times peak on the
 narrowed grid, strict antennas at both levels, TopMetal2 spacing, the
 plain channels, the column path, clock arrival, the views checks and
-view arcs, and the top's density check. The following still run on
-earlier levels:
+view arcs, and the top's density check. The four-state run, the SRAM
+probe runs, taps-sim and crossing-sim run on the patched RTL, since the
+fill levels change no source, and the floorplan check on the placed
+partition, since the fill level has no placement stage.
 
-- the four-state run and the SRAM probe runs, on the ECO's patched RTL,
-  since the fill levels change no source;
-- the floorplan check, on the placed 1.0.1 partition, since the fill
-  level has no placement stage;
-- sign-off of ``bfn_pfb``, ``bfn_top`` and ``bfn_top_eco``, and the views
-  checks, pin access run and clock slew of the levels whose views the
-  fill levels' builds read, since the fill levels start from their
-  databases. The fill levels write and check views of their own, and the
-  filled top runs its own pin access run and clock slew check.
+On release 1.2.1 these passed in the development runs: scan shift (11
+chains, 36,452 scan flops), the BIST and TAP runs of the filled top's
+netlist, the four-state run (0 unknown values in 130,994 samples), the
+SRAM probe runs, taps-sim, the column path, TopMetal2 spacing, the plain
+channels (40.0 um), the fill timing check and current density of the
+partition, the strict antenna check of the partition and the views checks
+and clock slew of both tops. crossing-sim fails, as listed.
 
 Each new own check was run once on a broken input and failed
 (runs/own_checks.rst).

@@ -1,0 +1,108 @@
+.. ===========================================================================
+   top_mends_2.rst : the top laid out from its mended sources
+   ===========================================================================
+
+##############################################
+Run top_mends_2: top from the mended sources
+##############################################
+
+1 Run
+=====
+
+The top was laid out once from the patched copy, which holds the TDO
+enable of release 1.1 and the three mends of run record top_mends_1, with
+``make build-top`` at 8 threads on commit 4a0d27d. Its fill level was
+built on the result with ``make build-top-fill-layout views-top-fill
+clock-slew-top-fill``. The machine had been replaced, so the partition
+and its fill level were built first from the same commit with ``make
+build-pfb build-pfb-fill``. Their RTL and scripts are those of release
+1.2. The TDO enable ECO (eco/tdo_en.tcl) is no longer run, because the
+synthesized top carries ``tdo_en``, and its level ``bfn_top_eco`` is no
+longer built.
+
+The top's synthesis drops the TAPS override on the partitions' instances,
+because the partition's Liberty cell has no parameter (run record
+top_mends_1, section 3). The pin ``tdo_en`` is placed by the pin placer
+among the east-edge pins below the keep-out, six tracks above ``tdo``.
+
+2 Layout of the top
+===================
+
+Detailed routing ended with 0 violations. The timing repair on the routed
+top (flow/top/eco.tcl) found 5 setup endpoints and 61 hold endpoints at
+the scaled extraction, resized 8 cells, inserted 53 hold buffers and
+routed again to 0 violations:
+
+.. code-block:: text
+
+   [INFO RSZ-0094] Found 5 endpoints with setup violations.
+   [INFO RSZ-0032] Inserted 53 hold buffers.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO FLW-0998] Antenna gate hold17002/A left at 187.51 of 200 on Metal2.
+
+Sign-off of ``bfn_top`` gave SIGNOFF PASS with 30 checks and lock, and
+wrote its figures to runs/signoff.csv (``--record``). The figures are
+compared with those of the release 1.1 top in the following table.
+
+======================  ===================  ===================
+Figure                  1.0.1 top (record)   mended top
+======================  ===================  ===================
+Synthesized cells       19,621               19,630
+Setup slack, slow       +0.219 ns            +0.325 ns
+Hold slack, fast        +0.096 ns            +0.033 ns
+Wire length             2,375,670 um         2,390,209 um
+Power, workload         293.79 mW            293.06 mW
+Mutants (all, control)  27 of 30, 17 of 20   27 of 30, 17 of 20
+======================  ===================  ===================
+
+The mended top's static IR drop at peak is 0.692 % against its 1.2 %
+share, and its worst register clock pin slew at the typical corner is
+58.7 ps. Hold at the fast corner has less margin than on the 1.0.1 top,
+and it is met in every mode.
+
+3 Fill level
+============
+
+The fill level's steps ran unchanged on the new top. Its timing repair
+resized one cell and added one hold buffer. Under its own stress
+condition (the kit's Liberty 0.1.4, capacitance times 1.288 at the slow
+corner) setup stays short, as it did on the release 1.2 top (-0.058 ns
+after the repair there), because only cells are sized and the three
+worst paths end at ``u_sfft.product2_q``:
+
+.. code-block:: text
+
+   [INFO FLW-1133] Before repair: setup -0.0916 ns (slow), hold -0.0004 ns (fast).
+   [INFO FLW-1135] Repair: 1 cells added, 1 resized, 0 moved, 5 nets routed again.
+   [INFO FLW-1137] After repair: setup -0.0916 ns (slow), hold 0.0444 ns (fast).
+
+The resized cell ``_25037_`` (``sg13g2_nor2_1`` to ``sg13g2_nor2_2``) grew
+into a neighbour, and the legalizer moved it by 7.68 um. The frozen table
+of signoff/bfn_top_fill.toml names it in place of the three cells of the
+release 1.2 top, and the goal for moved cells is 1. With that table the
+frozen check passed 7 of 7 items on the filled top:
+
+======================  ===========  ============
+Figure                  release 1.2  mended top
+======================  ===========  ============
+Cells added             351          351
+Cells resized           12           1
+Cells moved             3            1
+Cells removed           0            0
+Nets rerouted           142          143
+======================  ===========  ============
+
+The filled top's views passed their check (298 signal pins against the
+LEF), and its worst register clock pin slew is 91 ps slow, 59 ps typical
+and 41 ps fast over 3,414 register clock pins, none over 150 ps.
+
+The picture runs/top_tdo_pins_metal3.png shows Metal3 (blue) and its fill
+(grey) in a window of 50 x 30 um at the east edge from (5,420, 1,150) um,
+which holds ``tms``, ``tdo`` and ``tdo_en``. It was drawn by
+scripts/fill_picture.py from the filled top's GDS.
+
+4 Not run
+=========
+
+The runs of this record are development runs in the working checkout,
+not a whole ``make signoff`` from a clean clone.

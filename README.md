@@ -10,20 +10,24 @@ placements of the hardened partition `bfn_pfb` and 15 SRAMs in all.
 
 ![bfn_top floorplan from run make_signoff_4, drawn by scripts/draw_floorplan.py](runs/top_floorplan.png)
 
-Release 1.2 makes the base layers final for the chip's tapeout and
-changes no function. Its released levels are the fill levels
-`bfn_pfb_fill` and `bfn_top_fill`, built on the frozen final databases of
-the 1.0.1 partition and of `bfn_top_eco`, the ECO level of release 1.1
-that adds the TDO pad's enable `tdo_en`. They add spare cells, a timing
-repair for the fill, decaps, metal fill and Activ and GatPoly fill, and
-the top narrows its TopMetal2 straps. Release 1.2 is recorded by the whole
-run make_signoff_10 (`runs/make_signoff_10.rst`), made from a clean clone
-of the release commit 3353a93 with SIGNOFF_RECORD unset. It gave SIGNOFF PASS with lock and record checked for the three levels that the fill levels start from: the partition `bfn_pfb`, the 1.0.1 top `bfn_top` and `bfn_top_eco`. Both fill levels gave SIGNOFF OPEN, so release 1.2 is not signed off: `bfn_pfb_fill` on the partition's TopMetal2 density (TM2.c), which the partition cannot hold because that layer is the top's grid over it, and `bfn_top_fill` on drc and lvs items inside the partitions that follow from it. All of them are listed in `signoff/pending`, with lock, frozen, goals and record passed at both levels. Every own check on the fill levels passed but view-arcs (listed), and `make handoff` passed with the fill levels' views.
+Release 1.2.1 mends three faults of the top's RTL: the partitions now take
+the top's TAPS, a configuration header in the last two pin cycles of a
+frame is judged against the swap still pending for it, and the TAP's
+request kind and inject bits and the core's status holding register no
+longer change under `trst_n` or `rst_n`. The mends are patches in `eco/`,
+and the top is laid out again from the patched copy, which also carries
+the TDO pad's enable `tdo_en` of release 1.1, so the ECO level
+`bfn_top_eco` is no longer built. The released levels are the fill levels
+`bfn_pfb_fill` and `bfn_top_fill`, built on the final databases of the
+partition and of the top. Release 1.2.1 has been built and signed off in
+development runs (`runs/top_mends_1.rst`, `runs/top_mends_2.rst`) but not
+yet by a whole `make signoff` from a clean clone, so it is not signed off;
+its figures are in the section Release 1.2.1 below.
 
 ## Targets and results
 
-The targets of the specification are compared with the results of the
-whole run make_signoff_10 in the following table, for the fill levels
+The targets of the specification are compared with the results of
+release 1.2's whole run make_signoff_10 in the following table, for the fill levels
 that ship, `bfn_pfb_fill` (partition) and `bfn_top_fill` (top), unless a
 row names another level. Timing without fill, power and IR drop come from
 sign-off's own analysis at each level, whose extraction leaves the fill
@@ -73,29 +77,28 @@ estimate had not counted, so the plan was corrected at RTL freeze to
 
 ## Release 1.1
 
-Release 1.1 is described in `doc/release.rst`. The ECO level adds a
-register, its decode of the two shift states, a wire buffer and a port
-buffer on filler sites of the routed 1.0.1 top, and the pin `tdo_en` on
-Metal3 beside `tdo` (`runs/eco_tdo_en_1.rst`). `rtl/` and `tb/` are as in
-1.0.1, and `eco/` holds the patches and the ECO script. The top's own
-checks and the hand-off of release 1.1 took the ECO level
-(`TOP_LEVEL=bfn_top_eco`). The 1.0.1 top is still built and signed off as
-the ECO's start. What was not run is listed in the release notes, section
-6.
+Release 1.1 added the TDO pad's enable `tdo_en` as an ECO level,
+`bfn_top_eco`: a register, its decode of the two shift states, a wire
+buffer and a port buffer on filler sites of the routed 1.0.1 top
+(`runs/eco_tdo_en_1.rst`). Its RTL and bench patches stay in `eco/` and
+are applied to the copy from which the top is now built. The ECO script
+`eco/tdo_en.tcl` and its sign-off configuration run at commit 4af9bd7
+(`make build-eco`, `signoff/bfn_top_eco.toml`). The new top no longer
+needs them, so they are outside the build and CI.
 
 ## Release 1.2
 
 Release 1.2 is described in `doc/release.rst` (specification, section
 11). Two fill levels start from the frozen databases and ship:
 `bfn_pfb_fill` from the 1.0.1 partition and `bfn_top_fill` from
-`bfn_top_eco`, with `bfn_pfb_fill` as its partitions. Each adds spare
+the top (at release 1.2, `bfn_top_eco`), with `bfn_pfb_fill` as its partitions. Each adds spare
 cells, a timing repair for the fill's capacitance, decaps on free row
 sites, metal fill in the database and Activ and GatPoly fill in its GDS,
 and the top narrows its TopMetal2 straps from 24 to 16 um (`flow/fill/`,
 `make build-pfb-fill build-top-fill`). The fill levels list the same
-design files as `bfn_pfb` and `bfn_top_eco`, so their bench and mutants
-are those levels' runs. `bfn_pfb`, `bfn_top` and `bfn_top_eco` are still
-built and signed off as their starts.
+design files as `bfn_pfb` and `bfn_top`, so their bench and mutants
+are those levels' runs. `bfn_pfb` and `bfn_top` are still built and
+signed off as their starts.
 
 The measurements that set the fill are in `runs/fill_measure_1.rst`.
 Sign-off's extraction leaves fill in the database out, so timing with
@@ -115,6 +118,37 @@ too. The view-arcs check fails at both fill levels, whose slow and
 typical views see the fill while sign-off's slack does not (pending).
 What was not run is listed in the release notes, section 6.
 
+## Release 1.2.1
+
+Release 1.2.1 is described in `doc/release.rst`. Each mend has a test that
+fails on the copy without the mends (`make unmended-src`) and passes with
+them (`runs/top_mends_1.rst`): a header at every cycle of slot 15 of
+frame F + 1 in the bench's packets run, `make taps-sim` (the top at TAPS
+6, 7 and 8 against the model) and `make crossing-sim` (the TAP's
+qualified crossings under both resets in every phase of a handshake).
+crossing-sim still fails at 95 of 442 points with `rst_n` at its minimum
+of 16 cycles, because the core refuses the request that is still high
+after the reset and copies its status again while the TAP still sees the
+earlier acknowledge. This is listed in `signoff/pending`. The figures of
+the development runs are given in the following table.
+
+| Target | Specification | Measured | Run |
+| --- | --- | --- | --- |
+| Sign-off, `bfn_pfb` | SIGNOFF PASS | SIGNOFF PASS, 30 checks | top_mends_2 |
+| Sign-off, `bfn_pfb_fill` | SIGNOFF PASS | SIGNOFF OPEN on TM2.c alone (listed), 30 checks passed | top_mends_2 |
+| Sign-off, `bfn_top` | SIGNOFF PASS | SIGNOFF PASS, 30 checks, figures recorded | top_mends_2 |
+| Setup, slow corner, 7.233 ns, every mode | slack >= 0 | top +0.325 ns | sign-off of `bfn_top` |
+| Hold, every corner | slack >= 0 | top +0.033 ns | sign-off of `bfn_top` |
+| Static IR drop at peak | top 1.2% | top 0.692% | sign-off of `bfn_top` |
+| Peak power (workload) | | 293.06 mW | sign-off of `bfn_top` |
+| Clock pin slew | at most 150 ps | top 58.7 ps typical; filled top 91, 59 and 41 ps at the slow, typical and fast corners | sign-off, `make clock-slew-top-fill` |
+| Filled top on the top's database | changes within the goals | 351 cells added, 1 resized, 1 moved, 0 removed, 143 nets rerouted (frozen 7 of 7) | top_mends_2 |
+| Coverage, mutants of the top | 90%; the limits' bars | 98.4% lines, 97.3% branches; 27 of 30, control 17 of 20 | sign-off of `bfn_top` |
+| Scan shift, 11 chains | every chain shifts | 36,452 scan flops, 4,273-cycle shift matches on the filled top's netlist | `make scan-sim` |
+| Memory BIST on 15 SRAMs, TAP | passes on the final netlist | bist and tap pass on the filled top's netlist | `make netlist-sim` |
+| TAPS 6, 7 and 8 | beam words of the model | all beam words equal the model at each TAPS | `make taps-sim` |
+| Qualified TAP crossings under resets | stable under the qualifier | fails at 95 of 442 points of `hold` at `rst_n` of 16 cycles (listed) | `make crossing-sim` |
+
 ## Use
 
 The test command, which CI runs, is
@@ -122,28 +156,26 @@ The test command, which CI runs, is
     make ci
 
 It runs the model's self-test, regenerates the bench vectors and compares
-them, runs the bench, coverage and mutants through `signoff`, runs the
-four-state Icarus simulation and the SRAM probe runs on the RTL, takes the
-partition through global placement with its floorplan and placed-design
-checks, and runs `signoff --early` on both levels. For the ECO level it
-runs lock, design, bench and mutants, the four-state run of the patched
-sources and `signoff --early` on its synthesized netlist. For the fill
-levels it runs lock and design, and `signoff --early` on the placed
-partition and on the ECO's synthesized netlist. The function checks run
-in two chains beside the flow. A clean-clone run of commit 9f8f420 took
-1221 s beside development runs of the fill levels (ci_9f8f420 in
-`runs/runs.csv`).
+them, makes the patched copy (`make eco-src`), runs the bench, coverage and
+mutants of both levels through `signoff`, runs the four-state Icarus
+simulation, the SRAM probe runs and `taps-sim` on the patched RTL, takes
+the partition through global placement with its floorplan and
+placed-design checks, and runs `signoff --early` on both levels. For the
+fill levels it runs lock and design, and `signoff --early` on the placed
+partition and on the top's synthesized netlist. The function checks run
+in two chains beside the flow. `crossing-sim` is left out of CI because
+it fails on the listed item.
 
     make signoff
 
-rebuilds every level from its RTL to GDS: the partition and the 1.0.1
-top, the TDO enable ECO on the routed top, and the fill levels on the
-routed partition and on the ECO (scripts/make_signoff.sh). It writes and
-checks the views of every level that another level or the hand-off reads,
-runs `signoff` on all five levels, and then the project's own checks on
-the fill levels, which ship: the scan shift through all 11 chains, the
-BIST and TAP runs on the final netlists, the four-state simulation and
-the SRAM probe runs on the RTL, flat timing across the hierarchy under
+rebuilds every level from its RTL to GDS: the partition, the top from
+the patched copy, and the fill levels on the routed partition and top
+(scripts/make_signoff.sh). It writes and checks the views of every level
+that another level or the hand-off reads, runs `signoff` on all four
+levels, and then the project's own checks on the fill levels, which ship:
+the scan shift through all 11 chains, the BIST and TAP runs on the final
+netlists, the four-state simulation, the SRAM probe runs, `taps-sim` and
+`crossing-sim` on the patched RTL, flat timing across the hierarchy under
 both Liberty revisions with the fill, the fill timing check at both
 levels, the grid report and current density at 1.25 times peak on the
 narrowed grid, the strict antenna ratios, TopMetal2 spacing (TM2.bR), the
@@ -152,13 +184,13 @@ against their sign-off port slack, and the top's density check. The
 floorplan check still runs on the placed 1.0.1 partition, since the fill
 level has no placement stage. Independent levels are built and signed off
 side by side. SIGNOFF_RECORD names the levels whose sign-off writes
-`runs/signoff.csv` (`bfn_pfb`, `bfn_top`, `bfn_top_eco`, `bfn_pfb_fill`,
-`bfn_top_fill`, or `1` for all); a level not named is checked against the
-recorded figures. The five-level run of release 1.2 took 7 h 27 min (02:36 to 10:03) from a
-clean clone (make_signoff_10), of which the filled top's sign-off, which
-needs most of the machine's memory and runs alone, took 136 minutes; the
-three-level run of release 1.1 took 4 h 38 min (make_signoff_8). It does
-not fit in the about five and a half hours that the release plan set.
+`runs/signoff.csv` (`bfn_pfb`, `bfn_top`, `bfn_pfb_fill`, `bfn_top_fill`,
+or `1` for all); a level not named is checked against the recorded
+figures. The five-level run of release 1.2 took 7 h 27 min (02:36 to
+10:03) from a clean clone (make_signoff_10), of which the filled top's
+sign-off, which needs most of the machine's memory and runs alone, took
+136 minutes. The four-level run has not yet been made from a clean
+clone.
 
     make handoff
 
@@ -192,7 +224,7 @@ python3-matplotlib).
 | `tb/` | top-level testbench, SRAM probes of the own runs, four-state and scan shift benches |
 | `tests/` | case generator and its generated vectors |
 | `flow/` | constraints and flow hooks by level, the top's ECO stage |
-| `eco/` | release 1.1 ECO: RTL and bench patches, ECO script, SDC of `tdo_en` |
+| `eco/` | patches applied to the copy of `rtl/`, `tb/` and `tests/`: `tdo_en` and its tests, the three mends of the top and their tests; SDC of `tdo_en`; the release 1.1 ECO script (not run) |
 | `scripts/` | make signoff, own checks, hand-off collection, grid report, floorplan picture |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `runs/` | run table, run records, sign-off record and layout pictures |
