@@ -579,7 +579,7 @@ ECO_PATCHED = $(shell sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' $(ECO_PATCHES))
 # lists, with the SRAM probes bound into the kit models
 sram-faults:
 	python3 scripts/sram_fault_sim.py --work $(CHECKS)/sram_faults --threads 2 \
-	  $(foreach file,$(filter tb/bfn_tb.sv tb/sram_probes.sv,$(ECO_PATCHED)),--swap $(file)=$(TOP_CHECK_SRC)/$(file))
+	  $(foreach file,$(filter tb/bfn_tb.sv tb/sram_probes.sv,$(sort $(ECO_PATCHED))),--swap $(file)=$(TOP_CHECK_SRC)/$(file))
 
 # Flat timing reads each level's netlist from its sign-off run. At the fill
 # levels it takes both extractions of fill-timing, so run that first.
