@@ -31,11 +31,12 @@ fill level's steps of release 1.2. The partition levels ``bfn_pfb`` and
 The figures of this release come from development runs on commit 4a0d27d
 in a checkout whose build folder was empty (run records top_mends_1 and
 top_mends_2). ``bfn_pfb`` gave SIGNOFF PASS (30 checks), ``bfn_pfb_fill``
-SIGNOFF OPEN on TM2.c as in release 1.2 (30 passed), and ``bfn_top``
-SIGNOFF PASS (30 checks, figures recorded). The filled top's sign-off,
-its records and the own checks are given in sections 4 and 5. No whole
-``make signoff`` from a clean clone has been made of release 1.2.1, so
-it is not signed off.
+SIGNOFF OPEN on TM2.c as in release 1.2 (30 passed), ``bfn_top`` SIGNOFF
+PASS (30 checks, figures recorded) and ``bfn_top_fill`` SIGNOFF OPEN (28
+passed, lock, frozen 7 of 7 and goals 8 of 8 among them, figures
+recorded) on the listed drc and lvs items inside the partitions and on
+its levels check. No whole ``make signoff`` from a clean clone has been
+made of release 1.2.1, so it is not signed off.
 
 2 Changes since 1.2
 ===================

@@ -101,8 +101,35 @@ The picture runs/top_tdo_pins_metal3.png shows Metal3 (blue) and its fill
 which holds ``tms``, ``tdo`` and ``tdo_en``. It was drawn by
 scripts/fill_picture.py from the filled top's GDS.
 
-4 Not run
+4 Sign-off of the filled top
+===========================
+
+Sign-off of ``bfn_top_fill`` ran after the partition's fill level had
+given SIGNOFF OPEN on TM2.c alone, as in release 1.2. It gave SIGNOFF OPEN
+with 28 checks passed and its figures written to runs/signoff.csv
+(``--record``). The open items are those listed in signoff/pending for
+this level:
+
+.. code-block:: text
+
+   OPEN  drc          3 of 4 items passed, 4735 s
+           fail rule/metal1_pin_Offgrid: 7168 of '3.1 metal1_pin_Offgrid: ...' [open: sign-off checks the partitions inside, ...
+   OPEN  lvs          12 of 13 items passed, 4904 s
+   OPEN  levels       0 of 1 items passed, 0 s
+           fail bfn_pfb: build/signoff/bfn_pfb_fill/report.json says OPEN [open: listed at the block's level]
+   PASS  goals        8 of 8 items passed, 0 s
+   SIGNOFF OPEN bfn_top_fill (not signed off): 28 passed; open: drc, lvs, levels; not applicable: rebuilt, faults, record
+
+Setup slack is +0.201 ns and hold slack +0.056 ns in sign-off's analysis,
+whose extraction leaves the fill out. Static IR drop at peak is 0.857 %
+and power 293.26 mW.
+
+5 Not run
 =========
 
 The runs of this record are development runs in the working checkout,
-not a whole ``make signoff`` from a clean clone.
+not a whole ``make signoff`` from a clean clone. The own checks that read
+the filled top's sign-off run (fill timing, flat timing, current density,
+grid report, view arcs, clock arrival) and the top's density and strict
+antenna checks are listed in the release notes, section 5, with those
+that had ended when this record was written.

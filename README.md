@@ -137,9 +137,11 @@ the development runs are given in the following table.
 | Sign-off, `bfn_pfb` | SIGNOFF PASS | SIGNOFF PASS, 30 checks | top_mends_2 |
 | Sign-off, `bfn_pfb_fill` | SIGNOFF PASS | SIGNOFF OPEN on TM2.c alone (listed), 30 checks passed | top_mends_2 |
 | Sign-off, `bfn_top` | SIGNOFF PASS | SIGNOFF PASS, 30 checks, figures recorded | top_mends_2 |
+| Sign-off, `bfn_top_fill` | SIGNOFF PASS | SIGNOFF OPEN (not signed off): 28 checks passed, lock, frozen (7 of 7) and goals (8 of 8) among them, figures recorded; open on drc metal1_pin_Offgrid (7,168 markers inside the partitions' SRAMs) and lvs inside/bfn_pfb, both listed, and levels | top_mends_2 |
+| Setup and hold with the fill level's changes | slack >= 0 | filled top +0.201 ns setup, +0.056 ns hold (sign-off's extraction leaves the fill out) | sign-off of `bfn_top_fill` |
 | Setup, slow corner, 7.233 ns, every mode | slack >= 0 | top +0.325 ns | sign-off of `bfn_top` |
 | Hold, every corner | slack >= 0 | top +0.033 ns | sign-off of `bfn_top` |
-| Static IR drop at peak | top 1.2% | top 0.692% | sign-off of `bfn_top` |
+| Static IR drop at peak | top 1.2% | top 0.692%; filled top 0.857% on the narrowed straps | sign-off of `bfn_top` and `bfn_top_fill` |
 | Peak power (workload) | | 293.06 mW | sign-off of `bfn_top` |
 | Clock pin slew | at most 150 ps | top 58.7 ps typical; filled top 91, 59 and 41 ps at the slow, typical and fast corners | sign-off, `make clock-slew-top-fill` |
 | Filled top on the top's database | changes within the goals | 351 cells added, 1 resized, 1 moved, 0 removed, 143 nets rerouted (frozen 7 of 7) | top_mends_2 |
