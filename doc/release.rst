@@ -161,7 +161,7 @@ manifest. It has not been run on release 1.2.1.
 4 Open items
 ============
 
-signoff/pending holds five items. The first four are those of release
+signoff/pending holds six items. The first four are those of release
 1.2, and their figures are those of make_signoff_10 unless a run of
 release 1.2.1 is named:
 
@@ -191,7 +191,12 @@ release 1.2.1 is named:
   again, while the TAP still sees the earlier acknowledge and takes its
   snapshot (95 of 442 sweep points at 16 cycles, run record top_mends_1,
   section 4). The request kind and inject bits hold in every phase of
-  both resets.
+  both resets;
+- flat-timing: on the mended top, ``rst_n`` in shift mode reaches
+  registers inside the partitions up to 7.414 ns after the pin against the
+  7.0 ns limit (-0.716 ns under the kit's Liberty 0.1.4), and hold under
+  0.1.4 is -0.010 ns at three endpoints (run record top_mends_2, section
+  5).
 
 ``bfn_top_fill`` is therefore SIGNOFF OPEN as well, on the two items of
 its own and on its levels check, which reads the partition's open run.
@@ -236,9 +241,16 @@ On release 1.2.1 these passed in the development runs: scan shift (11
 chains, 36,452 scan flops), the BIST and TAP runs of the filled top's
 netlist, the four-state run (0 unknown values in 130,994 samples), the
 SRAM probe runs, taps-sim, the column path, TopMetal2 spacing, the plain
-channels (40.0 um), the fill timing check and current density of the
-partition, the strict antenna check of the partition and the views checks
-and clock slew of both tops. crossing-sim fails, as listed.
+channels (40.0 um), the fill timing check and current density at both
+levels, the grid report, clock arrival, the strict antenna check of the
+partition and the views checks and clock slew of both tops. crossing-sim
+and view-arcs fail, as listed. Flat timing with fill fails at the top,
+which the release 1.2 top passed: in shift mode ``rst_n`` reaches
+registers inside the partitions up to 0.716 ns after the 7.0 ns limit for
+asynchronous inputs, and hold under the kit's Liberty 0.1.4 is -0.010 ns
+at three endpoints (listed, run record top_mends_2, section 5). The top's
+density check and strict antenna check and ``make handoff`` were not run
+on release 1.2.1.
 
 Each new own check was run once on a broken input and failed
 (runs/own_checks.rst).

@@ -108,3 +108,4 @@ ci_98d10ed,all,ci,,,,,,,clean-clone .ci/run with an empty HOME: passed in 613 s 
 make_signoff_9,all,signoff,,,,,,,make signoff from a clean clone of 9c075ff stopped in build-pfb-fill (klayout.lyt missing in an empty build); resumed in the same clone on e12633b: fill levels rebuilt identical by MD5 to pfb_fill_2 and top_fill_2; bfn_pfb PASS; bfn_pfb_fill and bfn_top_fill OPEN on the listed items with record 15 of 15 and 16 of 16; signoff-eco killed for memory beside the filled top; not a release run
 make_signoff_10,all,signoff,,,,,,,make signoff from a clean clone of the release commit 3353a93 with SIGNOFF_RECORD unset: bfn_pfb/bfn_top/bfn_top_eco PASS; bfn_pfb_fill and bfn_top_fill OPEN on the listed items with record 15 of 15 and 16 of 16; all final DEFs identical by MD5 to the development builds; own checks pass but view-arcs (listed); antenna-top PASS in 57 min; 7 h 27 min, exit 2 from view-arcs alone; make handoff PASS 27 files
 top_mends_2,bfn_top,signoff,0.325,0,0.033,,0,469832,"top laid out from the mended sources (patched copy with tdo_en): SIGNOFF PASS, 30 checks, figures recorded; detailed routing 0 violations; fill level on it frozen 7 of 7 (351 added, 1 resized, 1 moved)"
+top_mends_2_fill,bfn_top_fill,signoff,0.201,0,0.056,,7168,,"fill level on the mended top: SIGNOFF OPEN on the listed drc and lvs items and levels, 28 passed, figures recorded; fill timing, grid report, current density, clock arrival pass; view-arcs fails (listed); flat timing fails in shift mode (rst_n into the partitions, -0.716 ns) and hold -0.010 ns under Liberty 0.1.4, listed"

@@ -124,12 +124,39 @@ Setup slack is +0.201 ns and hold slack +0.056 ns in sign-off's analysis,
 whose extraction leaves the fill out. Static IR drop at peak is 0.857 %
 and power 293.26 mW.
 
-5 Not run
+5 Own checks on the filled top
+==============================
+
+The own checks that read the filled top's sign-off run were run after
+it. Fill timing passed with setup +0.199 ns and hold +0.040 ns with the
+fill (margin x1.10), current density passed at 53.8% of the bar, the
+grid report gave 1.127% (VDD) and 1.046% (VSS) at 1.25 times peak for
+both levels together, and clock arrival passed. View arcs failed as
+listed (4 of 8 and 16 of 24 port checks, by up to 0.38 ns at the slow
+TAP ports). Flat timing with fill failed, which is new:
+
+.. code-block:: text
+
+   FAIL top 0.1.3 slow shift: setup -0.676 ns tns -128.543 ns 426 failing, hold 0.169 ns tns 0.000 ns 0 failing
+   FAIL top 0.1.4 slow shift: setup -0.716 ns tns -146.795 ns 437 failing, hold 0.144 ns tns 0.000 ns 0 failing
+   FAIL top 0.1.4 fast func: setup 2.365 ns tns 0.000 ns 0 failing, hold -0.010 ns tns -0.014 ns 3 failing
+   FAIL flat timing with fill: 5 of 24 sessions failed, worst setup -0.716 ns, worst hold -0.010 ns
+
+In shift mode the reset synchronizers pass ``rst_n`` straight through,
+and its path to registers inside the partitions is held to the 7.0 ns
+limit for asynchronous inputs. The worst path reaches the partition pin
+of ``u_pfb2`` at 5.345 ns through a chain of eleven buffers at the top
+and a register's RESET_B at 7.414 ns, against a required time of
+6.738 ns. The top's own sign-off, which times the partitions through
+their Liberty views, passes. The release 1.2 top passed the same check
+by +0.087 ns. Both failures stand in signoff/pending as ``flat-timing``.
+A constraint on the top's side of this path, derived from the
+partition's share of the limit, is the next work.
+
+6 Not run
 =========
 
 The runs of this record are development runs in the working checkout,
-not a whole ``make signoff`` from a clean clone. The own checks that read
-the filled top's sign-off run (fill timing, flat timing, current density,
-grid report, view arcs, clock arrival) and the top's density and strict
-antenna checks are listed in the release notes, section 5, with those
-that had ended when this record was written.
+not a whole ``make signoff`` from a clean clone. The top's density check
+and strict antenna check, and ``make handoff``, were not run on the
+mended top.

@@ -148,6 +148,8 @@ the development runs are given in the following table.
 | Coverage, mutants of the top | 90%; the limits' bars | 98.4% lines, 97.3% branches; 27 of 30, control 17 of 20 | sign-off of `bfn_top` |
 | Scan shift, 11 chains | every chain shifts | 36,452 scan flops, 4,273-cycle shift matches on the filled top's netlist | `make scan-sim` |
 | Memory BIST on 15 SRAMs, TAP | passes on the final netlist | bist and tap pass on the filled top's netlist | `make netlist-sim` |
+| Fill timing and flat timing with fill | slack >= 0 | fill timing passes at both levels (top +0.199 ns setup, +0.040 ns hold with fill); flat timing fails at the top in shift mode (`rst_n` into the partitions, -0.676 ns) and in hold under Liberty 0.1.4 (-0.010 ns), listed | `make fill-timing`, `make flat-timing` |
+| Static IR drop and grid current at 1.25 x peak | 2%; under 70% of the DC limit | 1.127% (VDD), 1.046% (VSS); current density 53.8% of the bar at the top | `make grid-report`, `make em-top` |
 | TAPS 6, 7 and 8 | beam words of the model | all beam words equal the model at each TAPS | `make taps-sim` |
 | Qualified TAP crossings under resets | stable under the qualifier | fails at 95 of 442 points of `hold` at `rst_n` of 16 cycles (listed) | `make crossing-sim` |
 
