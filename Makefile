@@ -84,7 +84,7 @@ clean-route-pfb:
 grt-pfb:
 	$(PFB_FLOW) do-grt
 
-$(PFB_RESULTS)/5_1_grt.odb:
+$(PFB_RESULTS)/5_1_grt.odb: $(PFB_RESULTS)/4_cts.odb
 	$(PFB_FLOW) do-grt
 
 route-pfb: $(PFB_RESULTS)/5_1_grt.odb
@@ -177,7 +177,7 @@ cts-top:
 grt-top:
 	$(TOP_FLOW) do-grt
 
-$(TOP_RESULTS)/5_1_grt.odb:
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
 	$(TOP_FLOW) do-grt
 
 route-top: $(TOP_RESULTS)/5_1_grt.odb

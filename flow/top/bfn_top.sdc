@@ -136,6 +136,20 @@ set reset_ports [get_ports {rst_n frst_n trst_n}]
 set_max_delay 7.0 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
+# In shift mode the reset synchronizers pass rst_n straight through, and
+# inside each partition rst_n then takes up to 2.34 ns from its pin to the
+# farthest register's recovery check at the slow corner (flat timing of the
+# layout top_mends_2). The partition's view folds that path into a setup
+# arc of 0.46 ns against its clock pin, so it leaves out the partition's
+# own clock insertion, which the bound above ignores. The flow therefore
+# bounds rst_n to the partition pins on its own: 5.1 ns less the view's arc
+# brings rst_n to the pins by 4.64 ns, and 4.64 + 2.34 ns is within the
+# 7.0 ns bound. Sign-off and flat timing keep the 7.0 ns bound alone.
+if {$mode eq "flow"} {
+    set_max_delay 5.1 -ignore_clock_latency -from [get_ports rst_n] \
+        -to [get_pins {u_pfb0/rst_n u_pfb1/rst_n u_pfb2/rst_n u_pfb3/rst_n}]
+}
+
 # ============================================================================
 # Clock crossings
 # ============================================================================

@@ -158,9 +158,12 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 4
 # with the capacitance scaled per corner as sign-off reads it. Before that
 # scaling, sign-off read paths 0.4 ns worse than the ECO saw and the ECO
 # carried 0.5 ns of setup margin (run top_eco_3). The margin below keeps the
-# same target on the scaled extraction.
+# same target on the scaled extraction. Flat timing with fill under the
+# kit's Liberty read hold 0.066 ns worse than sign-off of this level on an
+# input port path (col_data[178], run top_mends_2), where an ECO margin of
+# 0.1 ns had left -0.010 ns, so the hold margin covers that difference.
 export ECO_SETUP_MARGIN = 0.35
-export ECO_HOLD_MARGIN  = 0.1
+export ECO_HOLD_MARGIN  = 0.17
 export ECO_SLEW_MARGIN  = 35
 export ECO_CLOCK_REACH  = 400
 
