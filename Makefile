@@ -235,11 +235,11 @@ eco-top:
 # ============================================================================
 
 # rtl/, tb/ and tests/ stay as frozen for 1.0.1. The patches in eco/ apply
-# to copies in this order: the TDO pad enable of release 1.1, the three
-# mends of the top's RTL, then the benches' new tests. The flow takes one
+# to copies in this order: the TDO pad enable of release 1.1, the mends of
+# the top's RTL, then the benches' new tests. The flow takes one
 # SDC file and copies it into its results, so the patched top's is the two
 # files joined.
-ECO_MENDS   = eco/taps_rtl.patch eco/pending_rtl.patch eco/crossing_rtl.patch
+ECO_MENDS   = eco/taps_rtl.patch eco/pending_rtl.patch eco/crossing_rtl.patch eco/handshake_rtl.patch
 ECO_TESTS   = $(wildcard eco/pending_tb.patch eco/taps_tb.patch eco/crossing_tb.patch)
 ECO_PATCHES = eco/tdo_en_rtl.patch eco/tdo_en_tb.patch $(ECO_MENDS) $(ECO_TESTS)
 ECO_SRC     = build/eco/src
@@ -247,8 +247,8 @@ ECO_APPLIED = $(ECO_SRC)/applied
 ECO_SDC     = $(ECO_SRC)/bfn_top_eco.sdc
 
 # The bench's case files are generated again in each copy, whose generator
-# the test patches extend. The same copy without the three mends is the one
-# on which each new test must fail.
+# the test patches extend. The same copy without the mends is the one on
+# which each new test must fail.
 UNMENDED_SRC     = build/eco/unmended
 UNMENDED_APPLIED = $(UNMENDED_SRC)/applied
 

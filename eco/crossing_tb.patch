@@ -1,6 +1,6 @@
 --- /dev/null
 +++ b/tb/crossing_tb.sv
-@@ -0,0 +1,568 @@
+@@ -0,0 +1,612 @@
 +// ============================================================================
 +// crossing_tb.sv : qualified TAP crossings under trst_n and rst_n
 +// ============================================================================
@@ -17,7 +17,6 @@
 +
 +    localparam real CLK_PERIOD  = 7.233;
 +    localparam real FCLK_PERIOD = 8.138;
-+    localparam real TCK_PERIOD  = 100.0;
 +    localparam real FCLK_PHASE  = 1.311;
 +    localparam real TCK_PHASE   = 17.9;
 +    localparam real EDGE_SKEW   = 0.000123;
@@ -102,13 +101,26 @@
 +        end
 +    end
 +
++    // TCK runs at each period of the sweep in turn. A new period takes
++    // effect at a falling edge, from which the edges are counted again.
++    real tck_period = 100.0;
++
 +    initial begin
 +        longint edges;
++        real    base;
++        real    half;
 +        edges = 0;
++        base  = TCK_PHASE;
++        half  = tck_period / 2.0;
 +        forever begin
-+            #(TCK_PHASE + edges * TCK_PERIOD / 2.0 - $realtime);
++            #(base + edges * half - $realtime);
 +            tck = ~tck;
 +            edges++;
++            if (!tck && half != tck_period / 2.0) begin
++                base  = $realtime;
++                half  = tck_period / 2.0;
++                edges = 1;
++            end
 +        end
 +    end
 +
@@ -119,6 +131,8 @@
 +    typedef enum int {RESET_TRST, RESET_RST} reset_t;
 +    typedef enum int {KIND_RUN, KIND_RUN_INJECT, KIND_STATUS_IR, KIND_STATUS_DR} kind_t;
 +
++    // TCK periods from the port table's 10 MHz down to 2.5 MHz
++    localparam int PERIODS = 4;
 +    localparam int RESETS  = 2;
 +    localparam int LENGTHS = 2;
 +    localparam int KINDS   = 4;
@@ -139,13 +153,22 @@
 +
 +    // reset lengths in cycles of the reset's own clock
 +    int  reset_cycles [RESETS][LENGTHS] = '{'{TAP_RESET, TAP_RESET_LONG}, '{CORE_RESET, CORE_RESET_LONG}};
++
++    // The fall of the reset is swept from before the request edge to past
++    // the end of the handshake, 5.6 TCK periods, in steps that move it by a
++    // quarter of a clk period against the clk edges from one point to the
++    // next. The step grows with the period, so that each sweep has a few
++    // hundred points.
++    real tck_periods [PERIODS] = '{100.0, 200.0, 300.0, 400.0};
++    real sweep_steps [PERIODS] = '{0.25 * CLK_PERIOD, 0.75 * CLK_PERIOD, 0.75 * CLK_PERIOD, 1.25 * CLK_PERIOD};
 +    real sweep_first = -20.0;
-+    real sweep_last  = 560.0;
-+    real sweep_step  = CLK_PERIOD / 4.0;
++    real sweep_span  = 5.6;
++    real sweep_step  = 0.0;
 +    int  only_reset  = -1;
++    int  only_period = -1;
 +
 +    function automatic real reset_length(int reset, int length);
-+        if (reset == RESET_TRST) return reset_cycles[reset][length] * TCK_PERIOD;
++        if (reset == RESET_TRST) return reset_cycles[reset][length] * tck_period;
 +        return reset_cycles[reset][length] * CLK_PERIOD;
 +    endfunction
 +
@@ -172,19 +195,20 @@
 +    // Bookkeeping
 +    // ------------------------------------------------------------------------
 +
-+    int  points       [RESETS][LENGTHS];
-+    int  active       [CHECKS][RESETS][LENGTHS];
-+    int  active_seen  [CHECKS][RESETS][LENGTHS];
-+    int  active_data  [CHECKS][RESETS][LENGTHS];
-+    int  violations   [CHECKS][RESETS][LENGTHS];
-+    int  phase_points [RESETS][LENGTHS][PHASES];
-+    int  phase_fails  [RESETS][LENGTHS][PHASES];
++    int  points       [PERIODS][RESETS][LENGTHS];
++    int  active       [PERIODS][CHECKS][RESETS][LENGTHS];
++    int  active_seen  [PERIODS][CHECKS][RESETS][LENGTHS];
++    int  active_data  [PERIODS][CHECKS][RESETS][LENGTHS];
++    int  violations   [PERIODS][CHECKS][RESETS][LENGTHS];
++    int  phase_points [PERIODS][RESETS][LENGTHS][PHASES];
++    int  phase_fails  [PERIODS][RESETS][LENGTHS][PHASES];
 +    int  stray        [CHECKS];
 +    int  unsettled    = 0;
 +    bit  checking     = 1'b0;
 +
 +    // context of the running sweep point
 +    bit  sweeping     = 1'b0;
++    int  point_period;
 +    int  point_reset;
 +    int  point_length;
 +    int  point_kind;
@@ -225,18 +249,18 @@
 +
 +        if (!checking) return;
 +        if (sweeping) begin
-+            violations[check][point_reset][point_length]++;
-+            if (!point_failed) phase_fails[point_reset][point_length][point_phase]++;
++            violations[point_period][check][point_reset][point_length]++;
++            if (!point_failed) phase_fails[point_period][point_reset][point_length][point_phase]++;
 +            point_failed = 1'b1;
-+            print = violations[check][point_reset][point_length] <= 2;
++            print = violations[point_period][check][point_reset][point_length] <= 2;
 +        end else begin
 +            stray[check]++;
 +            print = stray[check] <= 2;
 +        end
 +        if (print) begin
 +            if (sweeping) begin
-+                $display("ERROR %s: %s at %0.3f ns; %s of %0.3f ns fell %0.3f ns earlier, %0.3f ns after the request edge (%s), %s request",
-+                         check_name[check], text, $realtime, reset_name[point_reset],
++                $display("ERROR %s: %s at %0.3f ns; TCK %0.0f ns, %s of %0.3f ns fell %0.3f ns earlier, %0.3f ns after the request edge (%s), %s request",
++                         check_name[check], text, $realtime, tck_period, reset_name[point_reset],
 +                         reset_length(point_reset, point_length), $realtime - point_fall, point_offset,
 +                         phase_name[point_phase], kind_name[point_kind]);
 +            end else begin
@@ -329,7 +353,7 @@
 +        tap_state = tap_next(tap_state, mode);
 +        if (armed && (tap_state == UPDATE_DR || tap_state == UPDATE_IR)) begin
 +            armed        = 1'b0;
-+            request_edge = $realtime + TCK_PERIOD;
++            request_edge = $realtime + tck_period;
 +            -> request_coming;
 +        end
 +    endtask
@@ -365,9 +389,9 @@
 +
 +    task automatic note_active(int check, bit visible, bit seen, bit loaded);
 +        if (visible) begin
-+            active[check][point_reset][point_length]++;
-+            if (seen)   active_seen[check][point_reset][point_length]++;
-+            if (loaded) active_data[check][point_reset][point_length]++;
++            active[point_period][check][point_reset][point_length]++;
++            if (seen)   active_seen[point_period][check][point_reset][point_length]++;
++            if (loaded) active_data[point_period][check][point_reset][point_length]++;
 +        end
 +    endtask
 +
@@ -377,7 +401,7 @@
 +            #(request_edge + point_offset + EDGE_SKEW - $realtime);
 +            point_fall  = $realtime;
 +            point_phase = phase_now();
-+            phase_points[point_reset][point_length][point_phase]++;
++            phase_points[point_period][point_reset][point_length][point_phase]++;
 +            note_active(CHECK_RUN,    request_visible, request_seen, request_kind === 1'b1);
 +            note_active(CHECK_INJECT, request_visible, request_seen, request_inject === 1'b1);
 +            note_active(CHECK_HOLD,   ack_visible,     ack_seen,     hold !== 32'd0);
@@ -412,17 +436,18 @@
 +        trst_n = 1'b0;
 +        tap_state = TEST_LOGIC_RESET;
 +        repeat (TAP_RESET + 1) @(posedge tck);
-+        #(0.37 * TCK_PERIOD);
++        #(0.37 * tck_period);
 +        rst_n  = 1'b1;
 +        trst_n = 1'b1;
 +        repeat (3) tap_step(1'b1, 1'b0);
 +        tap_step(1'b0, 1'b0);
 +    endtask
 +
-+    task automatic run_point(int reset, int length, int kind, real offset);
++    task automatic run_point(int period, int reset, int length, int kind, real offset);
 +        int waited;
 +
 +        clean_start();
++        point_period = period;
 +        point_reset  = reset;
 +        point_length = length;
 +        point_kind   = kind;
@@ -461,30 +486,31 @@
 +        if (!pulse_done || !handshake_idle()) begin
 +            unsettled++;
 +            if (unsettled <= 2) begin
-+                $display("ERROR handshake not idle %0d TCK cycles after %s fell %0.3f ns after the request edge, %s request",
-+                         waited, reset_name[reset], offset, kind_name[kind]);
++                $display("ERROR handshake not idle %0d TCK cycles after %s fell %0.3f ns after the request edge, TCK %0.0f ns, %s request",
++                         waited, reset_name[reset], offset, tck_period, kind_name[kind]);
 +            end
 +        end
 +        tap_idle(2);
 +        sweeping = 1'b0;
-+        points[reset][length]++;
++        points[period][reset][length]++;
 +    endtask
 +
 +    // ------------------------------------------------------------------------
 +    // Sweep
 +    // ------------------------------------------------------------------------
 +
-+    int steps;
-+    int cycles_override;
++    int  steps;
++    int  cycles_override;
++    real step;
 +
 +    initial begin
 +        void'($value$plusargs("sweep_step=%f", sweep_step));
 +        void'($value$plusargs("sweep_first=%f", sweep_first));
-+        void'($value$plusargs("sweep_last=%f", sweep_last));
++        void'($value$plusargs("sweep_span=%f", sweep_span));
 +        if ($value$plusargs("core_long=%d", cycles_override)) reset_cycles[RESET_RST][1] = cycles_override;
 +        if ($value$plusargs("tap_long=%d", cycles_override)) reset_cycles[RESET_TRST][1] = cycles_override;
 +        void'($value$plusargs("reset=%d", only_reset));
-+        steps = int'($floor((sweep_last - sweep_first) / sweep_step)) + 1;
++        void'($value$plusargs("period=%d", only_period));
 +
 +        // power-on reset of all three domains
 +        #1.0;
@@ -496,16 +522,25 @@
 +        repeat (20) @(posedge fclk);
 +        frst_n = 1'b1;
 +
-+        for (int reset = 0; reset < RESETS; reset++) begin
-+            if (only_reset >= 0 && reset != only_reset) continue;
-+            for (int length = 0; length < LENGTHS; length++) begin
-+                for (int kind = 0; kind < KINDS; kind++) begin
-+                    for (int step = 0; step < steps; step++) begin
-+                        run_point(reset, length, kind, sweep_first + step * sweep_step);
++        for (int period = 0; period < PERIODS; period++) begin
++            if (only_period >= 0 && period != only_period) continue;
++            @(negedge tck);
++            tck_period = tck_periods[period];
++            repeat (2) @(negedge tck);
++            step  = (sweep_step > 0.0) ? sweep_step : sweep_steps[period];
++            steps = int'($floor((sweep_span * tck_period - sweep_first) / step)) + 1;
++            for (int reset = 0; reset < RESETS; reset++) begin
++                if (only_reset >= 0 && reset != only_reset) continue;
++                for (int length = 0; length < LENGTHS; length++) begin
++                    for (int kind = 0; kind < KINDS; kind++) begin
++                        for (int index = 0; index < steps; index++) begin
++                            run_point(period, reset, length, kind, sweep_first + index * step);
++                        end
 +                    end
++                    $display("swept TCK %0.0f ns, %s %0d cycles: %0d points at %0.1f ns", tck_period,
++                             reset_name[reset], reset_cycles[reset][length], points[period][reset][length],
++                             $realtime);
 +                end
-+                $display("swept %s %0d cycles: %0d points at %0.1f ns", reset_name[reset],
-+                         reset_cycles[reset][length], points[reset][length], $realtime);
 +            end
 +        end
 +        finish_run();
@@ -528,30 +563,39 @@
 +        thin    = 0;
 +        swept   = 0;
 +        outside = 0;
-+        for (int check = 0; check < CHECKS; check++) begin
-+            for (int reset = 0; reset < RESETS; reset++) begin
-+                if (only_reset >= 0 && reset != only_reset) continue;
-+                for (int length = 0; length < LENGTHS; length++) begin
-+                    $display("COUNT %0d %0d %0d %0d %0d %0d %s %s", reset_cycles[reset][length],
-+                             points[reset][length], active[check][reset][length],
-+                             active_seen[check][reset][length], active_data[check][reset][length],
-+                             violations[check][reset][length], reset_name[reset], check_name[check]);
-+                    total += violations[check][reset][length];
-+                    if (check == 0) swept += points[reset][length];
-+                    if (active_data[check][reset][length] < MIN_ACTIVE) thin++;
++        for (int period = 0; period < PERIODS; period++) begin
++            if (only_period >= 0 && period != only_period) continue;
++            for (int check = 0; check < CHECKS; check++) begin
++                for (int reset = 0; reset < RESETS; reset++) begin
++                    if (only_reset >= 0 && reset != only_reset) continue;
++                    for (int length = 0; length < LENGTHS; length++) begin
++                        $display("COUNT %0.0f %0d %0d %0d %0d %0d %0d %s %s", tck_periods[period],
++                                 reset_cycles[reset][length], points[period][reset][length],
++                                 active[period][check][reset][length], active_seen[period][check][reset][length],
++                                 active_data[period][check][reset][length],
++                                 violations[period][check][reset][length], reset_name[reset], check_name[check]);
++                        total += violations[period][check][reset][length];
++                        if (check == 0) swept += points[period][reset][length];
++                        if (active_data[period][check][reset][length] < MIN_ACTIVE) thin++;
++                    end
 +                end
 +            end
++        end
++        for (int check = 0; check < CHECKS; check++) begin
 +            total   += stray[check];
 +            outside += stray[check];
 +        end
 +
-+        for (int reset = 0; reset < RESETS; reset++) begin
-+            if (only_reset >= 0 && reset != only_reset) continue;
-+            for (int length = 0; length < LENGTHS; length++) begin
-+                for (int phase = 0; phase < PHASES; phase++) begin
-+                    $display("PHASE %0d %0d %0d %s %s", reset_cycles[reset][length],
-+                             phase_points[reset][length][phase], phase_fails[reset][length][phase],
-+                             reset_name[reset], phase_name[phase]);
++        for (int period = 0; period < PERIODS; period++) begin
++            if (only_period >= 0 && period != only_period) continue;
++            for (int reset = 0; reset < RESETS; reset++) begin
++                if (only_reset >= 0 && reset != only_reset) continue;
++                for (int length = 0; length < LENGTHS; length++) begin
++                    for (int phase = 0; phase < PHASES; phase++) begin
++                        $display("PHASE %0.0f %0d %0d %0d %s %s", tck_periods[period], reset_cycles[reset][length],
++                                 phase_points[period][reset][length][phase],
++                                 phase_fails[period][reset][length][phase], reset_name[reset], phase_name[phase]);
++                    end
 +                end
 +            end
 +        end
@@ -561,7 +605,7 @@
 +        if (total > 0 || unsettled > 0) begin
 +            $display("FAIL: %0d crossing violations, %0d points not idle again", total, unsettled);
 +        end else if (thin > 0) begin
-+            $display("FAIL: %0d assertion and reset pairs active with loaded data in fewer than %0d points",
++            $display("FAIL: %0d assertion, reset and period sets active with loaded data in fewer than %0d points",
 +                     thin, MIN_ACTIVE);
 +        end else begin
 +            $display("PASS: 0 crossing violations in %0d points", swept);

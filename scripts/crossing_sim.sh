@@ -10,7 +10,7 @@ SOURCE_ROOT=build/eco/src
 OUT=build/crossing
 SIMULATOR=verilator
 PLUSARGS=()
-RUN_SECONDS=${CROSSING_SECONDS:-900}
+RUN_SECONDS=${CROSSING_SECONDS:-2400}
 
 fail() {
     echo "$1" >&2
@@ -18,8 +18,8 @@ fail() {
     exit 1
 }
 
-# --plusarg passes a setting to the bench, for example +sweep_step=0.9 or
-# +core_long=20. Icarus takes about 40 times longer than Verilator for the
+# --plusarg passes a setting to the bench, for example +sweep_step=0.9,
+# +core_long=20 or +period=1 (the second TCK period alone). Icarus takes about 40 times longer than Verilator for the
 # same sweep, so it is meant for a coarse step.
 while [ $# -gt 0 ]; do
     case "$1" in
@@ -132,12 +132,12 @@ lines = open(sys.argv[1]).read().splitlines()
 counts = []
 phases = []
 for line in lines:
-    words = line.split(" ", 7)
-    if words[0] == "COUNT" and len(words) == 8:
-        counts.append(words[1:7] + words[7].split(" ", 1))
-    words = line.split(" ", 5)
-    if words[0] == "PHASE" and len(words) == 6:
-        phases.append(words[1:6])
+    words = line.split(" ", 8)
+    if words[0] == "COUNT" and len(words) == 9:
+        counts.append(words[1:8] + words[8].split(" ", 1))
+    words = line.split(" ", 6)
+    if words[0] == "PHASE" and len(words) == 7:
+        phases.append(words[1:7])
 
 # Bench messages, then the simulators' own: Verilator's %Error and the
 # ERROR: of Icarus, which the design's assertions also give
@@ -156,18 +156,19 @@ print("")
 print("Active: qualifier high in any synchronizer stage when the reset fell. Seen: its output stage")
 print("high. Loaded: active with data that a reset clears (not 0).")
 print("")
-print(f"{'assertion':<32} {'reset':<7} {'cycles':>6} {'points':>7} {'active':>7} {'seen':>7} "
+print(f"{'assertion':<32} {'TCK ns':>6} {'reset':<7} {'cycles':>6} {'points':>7} {'active':>7} {'seen':>7} "
       f"{'loaded':>7} {'violations':>10}")
-for cycles, points, active, seen, loaded, failed, reset, name in counts:
-    print(f"{name:<32} {reset:<7} {cycles:>6} {points:>7} {active:>7} {seen:>7} {loaded:>7} {failed:>10}")
+for period, cycles, points, active, seen, loaded, failed, reset, name in counts:
+    print(f"{name:<32} {period:>6} {reset:<7} {cycles:>6} {points:>7} {active:>7} {seen:>7} {loaded:>7} "
+          f"{failed:>10}")
 print("")
-print(f"{'phase at the reset fall':<24} {'reset':<7} {'cycles':>6} {'points':>7} {'failed':>7}")
-for cycles, points, failed, reset, name in phases:
-    print(f"{name:<24} {reset:<7} {cycles:>6} {points:>7} {failed:>7}")
+print(f"{'phase at the reset fall':<24} {'TCK ns':>6} {'reset':<7} {'cycles':>6} {'points':>7} {'failed':>7}")
+for period, cycles, points, failed, reset, name in phases:
+    print(f"{name:<24} {period:>6} {reset:<7} {cycles:>6} {points:>7} {failed:>7}")
 
 if violations:
     print("")
-    print("first violations, two for each assertion, reset and length:")
+    print("first violations, two for each assertion, period, reset and length:")
     for line in violations[:24]:
         print(f"  {line}")
 for line in lines:

@@ -153,7 +153,7 @@ reason = "core acknowledge, clk to tck"
 [[crossing]]
 scheme = "qualified"
 from   = ["u_mbist.hold"]
-reason = "status holding register without reset, loaded one clk cycle before the acknowledge rises and at no other time, so it is stable while the TAP can see the acknowledge high"
+reason = "status holding register without reset, loaded one clk cycle before the acknowledge rises and at no other time; the acknowledge has no reset either and falls only after the core has seen the request fall, so the register is stable while the TAP can see the acknowledge high, whatever rst_n does"
 
 [[crossing]]
 scheme = "reset"
