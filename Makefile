@@ -804,6 +804,7 @@ ci-function-pfb:
 	signoff run signoff/bfn_top_fill.toml --only lock,design --out build/signoff/ci_top_fill_function
 	scripts/four_state_sim.sh --out $(CI_DIR)/four_state --src $(ECO_SRC)
 	$(MAKE) taps-sim CHECKS=$(CI_DIR)
+	$(MAKE) crossing-sim CHECKS=$(CI_DIR)
 
 # Partition through global and detailed placement, its checks, views of the
 # placed partition for the top's synthesis, and both levels' early runs

@@ -460,8 +460,4 @@ Antenna data          neither abstract carries antenna figures, so the chip's an
                       check must read the GDS at the block's pins
 Chip supply           the drop from the package to the landings, and the package
                       itself, are outside the block's 2%
-Core reset length     an ``rst_n`` of 16 to 22 ``clk`` cycles that falls just after the
-                      TAP has taken the acknowledge can change the status holding
-                      register at the TAP's snapshot (signoff/pending, crossing-sim);
-                      the sweep found no such point at 23, 24 or 40 cycles
 ====================  ==================================================================

@@ -278,8 +278,10 @@ The core acknowledges each request after it has copied its status into a
 holding register. The TAP withdraws the request when it sees the
 acknowledge, and the core withdraws the acknowledge when it sees the
 request low. The core takes a request only if it has seen the request low
-since its own reset. If it leaves reset with a request already high, it
-acknowledges it with ``aborted`` set and starts nothing. A status register
+since its own reset. If it leaves reset with a request high that it had
+not acknowledged before the reset, it acknowledges it with ``aborted`` set
+and starts nothing. ``rst_n`` does not lower an acknowledge: it falls only
+once the core has seen the request low. A status register
 captures the holding register once the acknowledge has been seen, and
 captures 0 in bit 0 (``ready``) before that. ``rst_n`` does not change the
 snapshot of a request answered before it. A new request reads the cleared
@@ -424,6 +426,7 @@ BIST request and a swap at its boundary          either order; both tables are i
                                                  ``bist_discard`` is set only if the swap was still pending
 BIST request during a BIST run                   ignored; status shows ``busy``
 status request during a BIST run                 answered at once
-``rst_n`` and a pending TAP request              acknowledged with ``aborted`` after the reset ends (6.3)
+``rst_n`` and an unanswered TAP request          acknowledged with ``aborted`` after the reset ends (6.3)
+``rst_n`` and an answered TAP request            the acknowledge and the snapshot are kept (6.3)
 two configuration beats in one slot              the second is dropped (4.1)
 ===============================================  ==================================================================

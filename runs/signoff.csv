@@ -26,19 +26,19 @@ bfn_pfb_fill,synth_cells,37213
 bfn_pfb_fill,timed_endpoints,51471
 bfn_pfb_fill,wire_length_um,1.94778e+06
 bfn_top,bench_cycles_per_beam_set,9
-bfn_top,cell_area_um2,480947
+bfn_top,cell_area_um2,475649
 bfn_top,core_area_um2,1.39743e+07
 bfn_top,die_area_um2,1.49609e+07
-bfn_top,excepted_endpoints,1804
+bfn_top,excepted_endpoints,1778
 bfn_top,exceptions,14
-bfn_top,hold_slack_ns,0.030819
+bfn_top,hold_slack_ns,0.107164
 bfn_top,max_delays_ns,7
 bfn_top,period_ns,7.233
-bfn_top,power_mw,293.329
-bfn_top,setup_slack_ns,0.347685
-bfn_top,synth_cells,19630
-bfn_top,timed_endpoints,24004
-bfn_top,wire_length_um,2.39308e+06
+bfn_top,power_mw,293.308
+bfn_top,setup_slack_ns,0.24954
+bfn_top,synth_cells,19491
+bfn_top,timed_endpoints,23985
+bfn_top,wire_length_um,2.36844e+06
 bfn_top_eco,bench_cycles_per_beam_set,9
 bfn_top_eco,cell_area_um2,469714
 bfn_top_eco,core_area_um2,1.39743e+07

@@ -52,8 +52,8 @@ sdc  = ["flow/top/bfn_top.sdc", "eco/tdo_en.sdc"]
 [frozen]
 start  = "$start_run/6_final.odb"
 keep   = ["outline", "placement", "pins", "pin_order", "ports", "clock_tree"]
-except = ["spare_*_dfrbpq_*", "_25037_"]
-reason = "the spare flops are new registers whose clock pins are tied low through tie cells, so no clock reaches them and the tree is unchanged; _25037_ was sized up by the timing repair ahead of the fill (sg13g2_nor2_1 to sg13g2_nor2_2) and grew into a neighbour, so the legalizer moved it by 7.68 um (run record top_mends_2, section 3)"
+except = ["spare_*_dfrbpq_*", "_16341_", "_20830_", "place14768", "wire17407", "wire17408"]
+reason = "the spare flops are new registers whose clock pins are tied low through tie cells, so no clock reaches them and the tree is unchanged; the five named cells were sized up by the timing repair ahead of the fill and grew into a neighbour, so the legalizer moved them by 0.48 to 7.56 um, as the repair's own list of changed cells records (run record top_mends_4, section 4)"
 
 # ============================================================================
 # Goals of the fill level
@@ -77,11 +77,11 @@ max    = 0
 figure = "cells_resized"
 max    = 20
 
-# Only resized cells that grew into a neighbour move: the one named in
+# Only resized cells that grew into a neighbour move: the five named in
 # [frozen]
 [[goal]]
 figure = "cells_moved"
-max    = 1
+max    = 5
 
 # Each net of the level's own (70 tie nets, and at most 50 nets of the
 # repair's cells) and at most two neighbours that the router moves for each

@@ -1,0 +1,167 @@
+.. ===========================================================================
+   top_mends_4.rst : the core's handshake under rst_n, and the top laid out
+   from it
+   ===========================================================================
+
+#################################################################
+Run top_mends_4: the core's handshake under rst_n, top laid out
+#################################################################
+
+1 Fault and mend
+================
+
+After the mends of run top_mends_1, the status holding register could
+still change while the TAP's acknowledge synchronizer was high (run
+record top_mends_1, section 4). ``rst_n`` cleared the core's acknowledge
+and its handshake. A request answered just before the reset was still
+high when the core left reset, so the core refused it and copied the
+status again, about (L + 5) ``clk`` cycles after the fall for a reset of
+L cycles. The TAP's synchronizer still held the acknowledge from before
+the reset and took its snapshot at the second TCK edge after the fall.
+The two meet whenever that copy falls between one and two TCK periods
+after the fall, so for any reset length there is a TCK rate below
+10 MHz at which they meet.
+
+eco/handshake_rtl.patch mends ``bfn_mbist`` on the copy, after
+eco/crossing_rtl.patch:
+
+- the request synchronizer ``u_req_sync`` has no reset, so the core
+  follows the request while it is held in reset;
+- the handshake state and the acknowledge have no reset. With the
+  request low they go idle from any state, which also sets them at
+  power-up while the TAP's reset holds the request low. So ``rst_n``
+  never lowers an acknowledge that the TAP may still see, a request
+  answered before the reset keeps its snapshot, and the acknowledge falls
+  only once the core has seen the request fall;
+- the status is copied in one state, and one cycle later the acknowledge
+  flop alone decides from ``sync_filled_q`` whether the copy was made
+  outside ``rst_n``. A copy that a reset may have met, even one whose
+  assertion tore it, is never answered: the handshake goes idle with the
+  acknowledge low, and the request is refused after the reset with
+  ``aborted`` set, as the interface specification, section 6.3, gives
+  for a request not answered before the reset;
+- ``aborted_q`` keeps its reset and is set when a request is taken or
+  refused, as before.
+
+The crossing table's reason for ``u_mbist.hold`` in
+signoff/bfn_top.shared.toml now names the acknowledge's fall, and the
+interface specification, section 6.3 and the table of section 8, states
+that ``rst_n`` does not lower an acknowledge.
+
+2 Test
+======
+
+eco/crossing_tb.patch extends the crossing bench: TCK runs at 100, 200,
+300 and 400 ns in turn (10, 5, 3.3 and 2.5 MHz), and at each period both
+resets are swept at their minimum length and a longer one (``trst_n`` 2
+and 5 TCK cycles, ``rst_n`` 16 and 40 ``clk`` cycles), from 20 ns before
+the request edge to 5.6 TCK periods after it, for run, run with inject
+and both kinds of status request. The step is a quarter, three quarters
+or one and a quarter ``clk`` periods, so that successive points meet the
+``clk`` edges in four phases. That gives 17,536 points. The report gives
+each assertion's counts for each period, reset and length.
+
+The bench was run with Verilator (``scripts/crossing_sim.sh``) on the
+patched copy before the mend and with it, at commit 1438dd3:
+
+=========================================  ============  =========================
+Holding register under ``rst_n``            before        with the mend
+=========================================  ============  =========================
+TCK 100 ns, 16 / 40 cycles                  97 / 0        0 / 0
+TCK 200 ns, 16 / 40 cycles                  197 / 53      0 / 0
+TCK 300 ns, 16 / 40 cycles                  344 / 202     0 / 0
+TCK 400 ns, 16 / 40 cycles                  294 / 220     0 / 0
+All assertions, all points                  FAIL 1,407    PASS 0 in 17,536 points
+=========================================  ============  =========================
+
+.. code-block:: text
+
+   before the mend:
+   ERROR hold while TAP sees ack: hold went to 00000010 with the TAP synchronizer at 10 at 37354897.214 ns; TCK 200 ns, rst_n of 289.320 ns fell 326.899 ns earlier, 202.415 ns after the request edge (TAP first stage), run request
+   FAIL 1407 crossing violations, 0 points not idle again
+   with the mend:
+   PASS 0 crossing violations in 17536 points
+
+``req_run`` and ``req_inject`` held in every point of both runs. The
+sweep takes about 5 minutes, so ``crossing-sim`` now runs in CI. On the
+mended copy the sign-off's bench (17 of 17), coverage and mutants (27 of
+30, control 17 of 20; survivors 2, 4, 17, 90, 91 and 93) passed,
+as did the four-state run (0 unknown values in 130,994 samples) and the
+SRAM probe runs. A first form of the mend, which let a copy under way
+finish and raise the acknowledge during the reset, also passed the sweep.
+It was not kept, because a reset asserted at the copy's clock edge could
+tear the copied status, which that form would then have answered; no
+simulation shows such a tear, since none models the reset's arrival
+within a flop's setup and hold window.
+
+3 Layout of the top
+===================
+
+Every level was built again from committed files, since the build folder
+was empty: the partition (``make build-pfb`` at 8 threads, 52 minutes)
+and its fill level as in release 1.2, and the top from the mended copy
+with the flow of run top_mends_3 (``rst_n`` bounded to the partition pins
+at 5.1 ns in the flow's mode, hold margin 0.17 ns on the routed top):
+``make build-top`` at 8 threads, 78 minutes, at commit 1438dd3. The
+global route had no overflow (Metal3 at 20.3% of its resource), and its
+repair left -0.274 ns at ``u_sfft.product1_q[28]``. Detailed routing
+ended with 0 violations. The repair on the routed top found 9 setup
+endpoints and 621 hold endpoints, inserted 606 hold buffers and routed
+again to 0 violations. One gate stays within 10% of the antenna ratio by
+the router's reading:
+
+.. code-block:: text
+
+   [INFO RSZ-0094] Found 9 endpoints with setup violations.
+   [INFO RSZ-0046] Found 621 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 606 hold buffers.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO FLW-0998] Antenna gate hold17246/A left at 185.21 of 200 on Metal2.
+
+The worst register clock pin slew of the new top is 43 ps at the fast
+corner over 3,387 register clock pins (``make clock-slew-top``).
+
+Sign-off of ``bfn_pfb`` gave SIGNOFF PASS (30 checks) against its
+recorded figures, and sign-off of ``bfn_top`` gave SIGNOFF PASS with 30
+checks, lock among them, and wrote its figures to runs/signoff.csv
+(``--record``):
+
+======================  ===================  ===================
+Figure                  top_mends_3          top_mends_4
+======================  ===================  ===================
+Setup slack, slow       +0.348 ns            +0.250 ns
+Hold slack, fast        +0.031 ns            +0.107 ns
+Cell area               480,947 um2          475,649 um2
+Wire length             2,393,077 um         2,368,440 um
+Power, workload         293.33 mW            293.31 mW
+Static IR drop, peak    0.692 %              0.692 % (VDD), 0.646 % (VSS)
+Clock pin slew, typ     60.9 ps              62.6 ps
+Coverage                98.4 %, 97.3 %       98.2 %, 97.2 %
+Mutants (all, control)  27 of 30, 17 of 20   27 of 30, 17 of 20
+======================  ===================  ===================
+
+4 Fill level
+============
+
+The fill level's steps ran unchanged on the new top (``make
+build-top-fill-layout``, 39 minutes, and ``make views-top-fill
+clock-slew-top-fill``). Its timing repair sized 7 cells up and added
+none; its list of changed cells (``6_0_repair.txt`` in the fill level's
+results) marks five of them as moved:
+
+.. code-block:: text
+
+   # before setup -0.3799 hold 0.0949
+   # after setup -0.1153 hold 0.0949
+   sized _16341_ sg13g2_inv_4 sg13g2_inv_8 moved
+   sized _20830_ sg13g2_nor2_1 sg13g2_nor2_2 moved
+   sized place14768 sg13g2_buf_8 sg13g2_buf_16 moved
+   sized wire17408 sg13g2_buf_1 sg13g2_buf_2 moved
+   sized wire17407 sg13g2_buf_1 sg13g2_buf_4 moved
+
+These slacks are the repair's own reading with the fill's capacitance
+scaled in, not sign-off's. The frozen check on the new fill level first
+failed on the five moves (0.48 to 7.56 um) and on the name of
+top_mends_2's moved cell, which matches nothing here. The frozen table
+now names the five cells, and the goal of moved cells is 5; with that
+table the frozen check passed 7 of 7 before the level's sign-off.

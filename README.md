@@ -14,15 +14,18 @@ Release 1.2.1 mends three faults of the top's RTL: the partitions now take
 the top's TAPS, a configuration header in the last two pin cycles of a
 frame is judged against the swap still pending for it, and the TAP's
 request kind and inject bits and the core's status holding register no
-longer change under `trst_n` or `rst_n`. The mends are patches in `eco/`,
-and the top is laid out again from the patched copy, which also carries
-the TDO pad's enable `tdo_en` of release 1.1, so the ECO level
-`bfn_top_eco` is no longer built. The released levels are the fill levels
-`bfn_pfb_fill` and `bfn_top_fill`, built on the final databases of the
-partition and of the top. Release 1.2.1 has been built and signed off in
-development runs (`runs/top_mends_1.rst`, `runs/top_mends_2.rst`) but not
-yet by a whole `make signoff` from a clean clone, so it is not signed off;
-its figures are in the section Release 1.2.1 below.
+longer change under `trst_n` or `rst_n` while the other side can see
+their qualifier; `rst_n` no longer lowers the core's acknowledge, so a
+request answered before a reset keeps its snapshot. The mends are
+patches in `eco/`, and the top is laid out again from the patched copy,
+which also carries the TDO pad's enable `tdo_en` of release 1.1, so the
+ECO level `bfn_top_eco` is no longer built. The released levels are the
+fill levels `bfn_pfb_fill` and `bfn_top_fill`, built on the final
+databases of the partition and of the top. Release 1.2.1 has been built
+and signed off in development runs (`runs/top_mends_1.rst` and
+`runs/top_mends_4.rst`) but not yet by a whole `make signoff` from a
+clean clone, so it is not signed off; its figures are in the section
+Release 1.2.1 below.
 
 ## Targets and results
 
@@ -125,11 +128,8 @@ fails on the copy without the mends (`make unmended-src`) and passes with
 them (`runs/top_mends_1.rst`): a header at every cycle of slot 15 of
 frame F + 1 in the bench's packets run, `make taps-sim` (the top at TAPS
 6, 7 and 8 against the model) and `make crossing-sim` (the TAP's
-qualified crossings under both resets in every phase of a handshake).
-crossing-sim still fails at 95 of 442 points with `rst_n` at its minimum
-of 16 cycles, because the core refuses the request that is still high
-after the reset and copies its status again while the TAP still sees the
-earlier acknowledge. This is listed in `signoff/pending`. The figures of
+qualified crossings under both resets in every phase of a handshake, with
+TCK at 100, 200, 300 and 400 ns; `runs/top_mends_4.rst`). The figures of
 the development runs are given in the following table.
 
 | Target | Specification | Measured | Run |
@@ -162,13 +162,13 @@ The test command, which CI runs, is
 It runs the model's self-test, regenerates the bench vectors and compares
 them, makes the patched copy (`make eco-src`), runs the bench, coverage and
 mutants of both levels through `signoff`, runs the four-state Icarus
-simulation, the SRAM probe runs and `taps-sim` on the patched RTL, takes
+simulation, the SRAM probe runs, `taps-sim` and `crossing-sim` on the
+patched RTL, takes
 the partition through global placement with its floorplan and
 placed-design checks, and runs `signoff --early` on both levels. For the
 fill levels it runs lock and design, and `signoff --early` on the placed
 partition and on the top's synthesized netlist. The function checks run
-in two chains beside the flow. `crossing-sim` is left out of CI because
-it fails on the listed item.
+in two chains beside the flow.
 
     make signoff
 
