@@ -21,7 +21,7 @@ row names another run. The top of release 1.2.1 is laid out again from
 its mended sources, which include the port ``tdo_en`` (section 2.1), so
 the clock arrivals of section 3.2 and the drop and grid current of
 section 6 are those of the earlier layout until the next whole run
-measures them (run records top_mends_2 and top_mends_3).
+measures them (run record top_mends_4).
 
 2 Pins
 ======
@@ -62,17 +62,17 @@ router's pin access found an access point on all 298 signal pins
 views-top-fill``).
 
 The pin of ``tdo_en``, the enable of the chip's TDO driver, lies on the
-east edge on Metal3 at y = 1,172.96 um (lower edge), six tracks above
+east edge on Metal3 at y = 1,324.16 um (lower edge), four tracks above
 ``tdo``. Both are registered on the falling edge of ``tck``. The Liberty
 arcs of the two ports are given in the following table, as the rise
 delay from tck's falling edge at the smallest load of the filled top's
-views (run record top_mends_3).
+views (run record top_mends_4).
 
 ==========  ==============  ==============  ==============
 Port        slow            typ             fast
 ==========  ==============  ==============  ==============
-``tdo``     2.375 ns        1.442 ns        0.803 ns
-``tdo_en``  1.485 ns        0.942 ns        0.583 ns
+``tdo``     1.042 ns        0.671 ns        0.454 ns
+``tdo_en``  1.038 ns        0.669 ns        0.453 ns
 ==========  ==============  ==============  ==============
 
 2.2 Partition

@@ -15,28 +15,36 @@ or 7 sums TAPS taps. A configuration beat is judged against the swap's
 pending state at its own pin cycle, so a header in the last two pin
 cycles of frame F + 1 is dropped while a swap is pending (interface
 specification, section 4.2). The request kind and inject bits of the TAP
-and the core's status holding register have no reset, so ``trst_n`` and
-``rst_n`` no longer change them under their qualifier. The mends are
-patches in eco/ on a copy of rtl/, which stays as frozen for 1.0.1, and
-the partition's RTL does not change. At TAPS = 8 the synthesized netlist
-is unchanged by the TAPS mend (run record top_mends_1).
+and the core's status holding register have no reset, and neither have
+the core's request synchronizer, acknowledge and handshake, so
+``trst_n`` and ``rst_n`` no longer change the data of a qualified
+crossing while the other side can see its qualifier: a request answered
+before an ``rst_n`` keeps its snapshot, and a copy that a reset may have
+met is never answered (interface specification, section 6.3). The mends
+are patches in eco/ on a copy of rtl/, which stays as frozen for 1.0.1,
+and the partition's RTL does not change. At TAPS = 8 the synthesized
+netlist is unchanged by the TAPS mend (run record top_mends_1).
 
 ``bfn_top`` is built from the patched copy, which also holds the TDO
 enable of release 1.1, so the ECO level ``bfn_top_eco`` is no longer
 built. Its script eco/tdo_en.tcl stays in eco/ and runs at commit 4af9bd7
-(``make build-eco``). ``bfn_top_fill`` is built on the new top with the
-fill level's steps of release 1.2. The partition levels ``bfn_pfb`` and
-``bfn_pfb_fill`` are those of release 1.2.
+(``make build-eco``). The top's flow bounds ``rst_n`` to the partitions'
+pins in shift mode and repairs hold on the routed top with a margin of
+0.17 ns (run record top_mends_3). ``bfn_top_fill`` is built on the new
+top with the fill level's steps of release 1.2. The partition levels
+``bfn_pfb`` and ``bfn_pfb_fill`` are those of release 1.2.
 
-The figures of this release come from development runs on commit 4a0d27d
-in a checkout whose build folder was empty (run records top_mends_1 and
-top_mends_2). ``bfn_pfb`` gave SIGNOFF PASS (30 checks), ``bfn_pfb_fill``
-SIGNOFF OPEN on TM2.c as in release 1.2 (30 passed), ``bfn_top`` SIGNOFF
-PASS (30 checks, figures recorded) and ``bfn_top_fill`` SIGNOFF OPEN (28
-passed, lock, frozen 7 of 7 and goals 8 of 8 among them, figures
+The figures of this release come from the development run top_mends_4,
+in which every level was built again from committed files in a checkout
+whose build folder was empty, on commit 1438dd3 (run record
+top_mends_4). ``bfn_pfb`` gave SIGNOFF PASS (30 checks), ``bfn_pfb_fill``
+SIGNOFF OPEN on TM2.c as in release 1.2 (30 passed) and ``bfn_top``
+SIGNOFF PASS (30 checks, figures recorded), and ``bfn_top_fill`` SIGNOFF
+OPEN (28 passed, lock, frozen 7 of 7 and goals 8 of 8 among them, figures
 recorded) on the listed drc and lvs items inside the partitions and on
-its levels check. No whole ``make signoff`` from a clean clone has been
-made of release 1.2.1, so it is not signed off.
+its levels check. No whole ``make
+signoff`` from a clean clone has been made of release 1.2.1, so it is not
+signed off.
 
 2 Changes since 1.2
 ===================
@@ -47,25 +55,32 @@ The changes since release 1.2 are given in the following table.
 Part                   Change
 =====================  ==============================================================
 RTL mends              eco/taps_rtl.patch, eco/pending_rtl.patch,
-                       eco/crossing_rtl.patch on ``bfn_top``, ``bfn_cfg``,
-                       ``bfn_tap`` and ``bfn_mbist``, applied after the TDO enable
-                       patch (``make eco-src``); ``make unmended-src`` leaves them out
+                       eco/crossing_rtl.patch and eco/handshake_rtl.patch on
+                       ``bfn_top``, ``bfn_cfg``, ``bfn_tap`` and ``bfn_mbist``,
+                       applied after the TDO enable patch (``make eco-src``);
+                       ``make unmended-src`` leaves them out
 Tests                  a header at every cycle of slot 15 of frame F + 1 in the
                        bench's packets run; ``make taps-sim`` (TAPS 6, 7 and 8
                        against the model); ``make crossing-sim`` (the qualified TAP
-                       crossings under both resets in every phase of a handshake)
+                       crossings under both resets in every phase of a handshake,
+                       with TCK at 100, 200, 300 and 400 ns), which CI now runs
 Top                    laid out again from the patched copy; ``tdo_en`` is placed
-                       by the pin placer, six tracks above ``tdo``
-Fill level of the top  built on the new top; its frozen table names the one cell
-                       that the repair moved
+                       by the pin placer, four tracks above ``tdo``; in the flow's
+                       mode ``rst_n`` is bounded to the partitions' ``rst_n`` pins
+                       at 5.1 ns, and the repair on the routed top keeps 0.17 ns of
+                       hold margin
+Fill level of the top  built on the new top; its frozen table names the five cells
+                       that the repair ahead of the fill sized up and moved
 Sign-off               signoff/bfn_top.toml takes the patched design and the
                        ``tdo_en`` budget; the crossing reasons of the kind, inject
-                       and holding registers state their loading without reset;
-                       signoff/bfn_top_eco.toml is removed
+                       and holding registers state their loading without reset and
+                       the acknowledge's fall; signoff/bfn_top_eco.toml is removed
 make signoff           four levels; the ECO build and its sign-off are gone, and
-                       the top's sign-off runs while its fill level is built
+                       the top's sign-off runs while its fill level is built; the
+                       detailed route starts again when the tree's database changes
 Documents              interface specification sections 4, 5, 6 and 8 state eleven
-                       outcomes that were open; integration notes refer to it
+                       outcomes that were open, and section 6.3 that ``rst_n`` does
+                       not lower an acknowledge; integration notes refer to it
 =====================  ==============================================================
 
 The changes of release 1.2 against release 1.1, which brought the fill
@@ -135,8 +150,8 @@ RTL                    rtl/lib (wrappers, BIST engines), rtl/pfb (partition),
                        assertion code in the SRAM wrappers
 Benches                tb/bfn_tb.sv (sign-off bench), tb/sram_probes.sv (SRAM
                        probes of the own runs), four-state and scan benches
-Patches                eco/ (RTL and bench patches for ``tdo_en``, the three
-                       mends of the top and their tests, the SDC of ``tdo_en``;
+Patches                eco/ (RTL and bench patches for ``tdo_en``, the mends of
+                       the top and their tests, the SDC of ``tdo_en``;
                        the ECO script of release 1.1, not run)
 Flow                   flow/ (constraints and hooks by level, the top's timing
                        repair after routing, flow/fill/ for the fill levels)
@@ -156,12 +171,13 @@ and the logs of the BIST and TAP runs of the final netlists, with a
 manifest of sizes, checksums, producing runs, the commit, the levels and
 the release. On make_signoff_10 it gave PASS with 27 files, commit 3353a93, the
 verdicts of bfn_pfb_fill and bfn_top_fill OPEN and release 1.2 in its
-manifest. It has not been run on release 1.2.1.
+manifest. On the development run top_mends_4 it gave PASS with 27 files
+and commit 1438dd3 in its manifest.
 
 4 Open items
 ============
 
-signoff/pending holds six items. The first four are those of release
+signoff/pending holds five items. The first four are those of release
 1.2, and their figures are those of make_signoff_10 unless a run of
 release 1.2.1 is named:
 
@@ -182,21 +198,16 @@ release 1.2.1 is named:
   written from the extraction with the fill, while the check holds them
   to sign-off's port slack, whose extraction leaves the fill out. 4 of 8
   port checks of ``bfn_pfb_fill`` failed (all at the typical corner, by up
-  to 0.033 ns) and 16 of 24 of ``bfn_top_fill`` (typical, and slow at the
-  TAP ports, by up to 0.23 ns). The checks of the fast views, written
+  to 0.033 ns) and 14 of 24 of ``bfn_top_fill`` (typical, and slow at
+  ``tms`` and ``tdi``, by up to 0.18 ns, run top_mends_4). The checks of the fast views, written
   without fill, passed;
-- crossing-sim: an ``rst_n`` of 16 to 22 ``clk`` cycles that falls just
-  after the TAP's first synchronizer stage has taken the acknowledge lets
-  the core refuse the request that is still high and copy the status
-  again, while the TAP still sees the earlier acknowledge and takes its
-  snapshot (95 of 442 sweep points at 16 cycles, run record top_mends_1,
-  section 4). The request kind and inject bits hold in every phase of
-  both resets;
-- flat-timing: on the mended top, ``rst_n`` in shift mode reaches
-  registers inside the partitions up to 7.414 ns after the pin against the
-  7.0 ns limit (-0.716 ns under the kit's Liberty 0.1.4), and hold under
-  0.1.4 is -0.010 ns at three endpoints (run record top_mends_2, section
-  5).
+- flat-timing: on the top of run top_mends_4, flat timing with fill
+  passes under the platform's Liberty 0.1.3, which sign-off reads, and in
+  shift mode under both revisions, since ``rst_n`` now reaches the
+  partitions in time (+0.356 ns under 0.1.4). Under the kit's Liberty
+  0.1.4 hold is -0.011 ns at one endpoint at the fast corner in every
+  mode, from ``scan_in[4]`` to a scan flop of ``u_pfb2`` (+0.054 ns under
+  0.1.3).
 
 ``bfn_top_fill`` is therefore SIGNOFF OPEN as well, on the two items of
 its own and on its levels check, which reads the partition's open run.
@@ -207,14 +218,15 @@ The following weaknesses are known:
   flat timing with fill was +0.003 ns at the fast corner, on input-port
   paths of ``col_data`` (+0.044 ns under the platform's 0.1.3, which
   sign-off reads), in make_signoff_10;
-- the top's hold slack at the fast corner is +0.033 ns in sign-off of
-  ``bfn_top`` (+0.096 ns on the 1.0.1 top);
+- the filled top's setup slack is +0.179 ns in sign-off and +0.174 ns
+  with fill, and setup first fails at 1.07 times the fill's capacitance
+  (+0.215 ns and more than 1.10 on the release 1.2 top);
 - in two of five further mutant draws of the release 1.1 top (seeds 2
   and 3) fewer than 85% were caught (runs/mutants.rst, section 6). With
   the mends, survivor 91 of the default draw is caught only by
   crossing-sim, which the mutant check does not run (runs/mutants.rst,
   section 7);
-- one gate in the partition and one at the top (``hold17002/A``, 187.51 of
+- one gate in the partition and one at the top (``hold17246/A``, 185.21 of
   200 on Metal2) stay within 10% of the antenna limit by the router's
   reading;
 - the slow-corner allowance of the view arcs check is up to 4% of the arc,
@@ -237,20 +249,21 @@ probe runs, taps-sim and crossing-sim run on the patched RTL, since the
 fill levels change no source, and the floorplan check on the placed
 partition, since the fill level has no placement stage.
 
-On release 1.2.1 these passed in the development runs: scan shift (11
-chains, 36,452 scan flops), the BIST and TAP runs of the filled top's
-netlist, the four-state run (0 unknown values in 130,994 samples), the
-SRAM probe runs, taps-sim, the column path, TopMetal2 spacing, the plain
-channels (40.0 um), the fill timing check and current density at both
-levels, the grid report, clock arrival, the strict antenna check of the
-partition and the views checks and clock slew of both tops. crossing-sim
-and view-arcs fail, as listed. Flat timing with fill fails at the top,
-which the release 1.2 top passed: in shift mode ``rst_n`` reaches
-registers inside the partitions up to 0.716 ns after the 7.0 ns limit for
-asynchronous inputs, and hold under the kit's Liberty 0.1.4 is -0.010 ns
-at three endpoints (listed, run record top_mends_2, section 5). The top's
-density check and strict antenna check and ``make handoff`` were not run
-on release 1.2.1.
+On release 1.2.1 these passed in the development run top_mends_4: scan
+shift (11 chains, 36,453 scan flops), the BIST and TAP runs of the filled
+top's netlist, the four-state run (0 unknown values in 130,994 samples),
+the SRAM probe runs, taps-sim, crossing-sim (0 violations in 17,536
+points), the column path, TopMetal2 spacing, the plain channels
+(40.0 um), the fill timing check at both levels, current density at both
+levels (53.8% and 19.6% of the bar), the grid report (1.128% VDD and
+1.046% VSS at 1.25 times peak), clock arrival, the strict antenna check
+of the partition and the views checks and clock slew of both tops.
+view-arcs fails, as listed. Flat timing with fill passes under Liberty
+0.1.3 and in shift mode, and fails in hold under 0.1.4 by 0.011 ns at one
+endpoint (listed). ``make handoff`` passed with 27 files. The top's
+density check and its strict antenna check were started at the end of
+the run and had not ended when the figures here were taken; the run
+record top_mends_4 says how far they came.
 
 Each new own check was run once on a broken input and failed
 (runs/own_checks.rst).

@@ -109,3 +109,6 @@ make_signoff_9,all,signoff,,,,,,,make signoff from a clean clone of 9c075ff stop
 make_signoff_10,all,signoff,,,,,,,make signoff from a clean clone of the release commit 3353a93 with SIGNOFF_RECORD unset: bfn_pfb/bfn_top/bfn_top_eco PASS; bfn_pfb_fill and bfn_top_fill OPEN on the listed items with record 15 of 15 and 16 of 16; all final DEFs identical by MD5 to the development builds; own checks pass but view-arcs (listed); antenna-top PASS in 57 min; 7 h 27 min, exit 2 from view-arcs alone; make handoff PASS 27 files
 top_mends_2,bfn_top,signoff,0.325,0,0.033,,0,469832,"top laid out from the mended sources (patched copy with tdo_en): SIGNOFF PASS, 30 checks, figures recorded; detailed routing 0 violations; fill level on it frozen 7 of 7 (351 added, 1 resized, 1 moved)"
 top_mends_2_fill,bfn_top_fill,signoff,0.201,0,0.056,,7168,,"fill level on the mended top: SIGNOFF OPEN on the listed drc and lvs items and levels, 28 passed, figures recorded; fill timing, grid report, current density, clock arrival pass; view-arcs fails (listed); flat timing fails in shift mode (rst_n into the partitions, -0.716 ns) and hold -0.010 ns under Liberty 0.1.4, listed"
+top_mends_3,bfn_top,signoff,0.348,0,0.031,0,0,480947,"top with rst_n bounded to the partition pins at 5.1 ns in the flow and hold margin 0.17 ns: SIGNOFF PASS, figures recorded; its fill level's sign-off stopped unfinished (frozen failed on 7 moved resized cells); superseded by top_mends_4"
+top_mends_4,bfn_top,signoff,0.250,0,0.107,0,0,475649,"top from the copy with the handshake mend, every level rebuilt from committed files: bfn_pfb PASS, bfn_pfb_fill OPEN on TM2.c, bfn_top SIGNOFF PASS with 30 checks, figures recorded; crossing-sim PASS 17,536 points at TCK 100 to 400 ns"
+top_mends_4_fill,bfn_top_fill,signoff,0.179,0,0.107,,7168,479874,"fill level on the top_mends_4 top: SIGNOFF OPEN on the listed drc and lvs items and levels, 28 passed, frozen 7 of 7, goals 8 of 8, figures recorded; fill timing, grid report, current density, clock arrival, scan and netlist runs, handoff pass; view-arcs fails (listed); flat timing passes in shift mode and fails in hold -0.011 ns under Liberty 0.1.4 (listed)"

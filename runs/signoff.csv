@@ -54,16 +54,16 @@ bfn_top_eco,synth_cells,19380
 bfn_top_eco,timed_endpoints,24048
 bfn_top_eco,wire_length_um,2.3769e+06
 bfn_top_fill,bench_cycles_per_beam_set,9
-bfn_top_fill,cell_area_um2,474017
+bfn_top_fill,cell_area_um2,479874
 bfn_top_fill,core_area_um2,1.39743e+07
 bfn_top_fill,die_area_um2,1.49609e+07
-bfn_top_fill,excepted_endpoints,1784
+bfn_top_fill,excepted_endpoints,1778
 bfn_top_fill,exceptions,14
-bfn_top_fill,hold_slack_ns,0.055642
+bfn_top_fill,hold_slack_ns,0.106875
 bfn_top_fill,max_delays_ns,7
 bfn_top_fill,period_ns,7.233
-bfn_top_fill,power_mw,293.258
-bfn_top_fill,setup_slack_ns,0.201304
-bfn_top_fill,synth_cells,19630
-bfn_top_fill,timed_endpoints,23994
-bfn_top_fill,wire_length_um,2.39286e+06
+bfn_top_fill,power_mw,293.504
+bfn_top_fill,setup_slack_ns,0.179367
+bfn_top_fill,synth_cells,19491
+bfn_top_fill,timed_endpoints,23985
+bfn_top_fill,wire_length_um,2.37094e+06

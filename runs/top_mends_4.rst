@@ -165,3 +165,69 @@ failed on the five moves (0.48 to 7.56 um) and on the name of
 top_mends_2's moved cell, which matches nothing here. The frozen table
 now names the five cells, and the goal of moved cells is 5; with that
 table the frozen check passed 7 of 7 before the level's sign-off.
+
+Sign-off of ``bfn_top_fill`` (``-j 4 --record``, 98 minutes from 18:33 to 20:11, with the
+frozen table of commit 90566a2 in the working tree) gave SIGNOFF OPEN:
+28 checks passed, lock, frozen 7 of 7 and goals 8 of 8 among them, and
+its figures were written to runs/signoff.csv. It is open on the listed
+drc rule metal1_pin_Offgrid (7,168 markers, all inside the partitions'
+SRAMs) and lvs inside/bfn_pfb, and on levels, which reads the
+partition's open run. Its figures: setup +0.179 ns, hold +0.107 ns, cell
+area 479,874 um2, power 293.50 mW, static drop 0.857% (VDD) and 0.798%
+(VSS). The goals read 350 cells added, 7 resized, 5 moved, 0 removed and
+135 nets rerouted.
+
+5 Own checks
+============
+
+The own checks ran on the fill levels in the same build folder, after or
+beside the sign-offs:
+
+==================  ====================================================================
+Check               Result
+==================  ====================================================================
+four-state          PASS, 0 unknown values in 130,994 samples
+sram-faults         PASS, bist and handshake runs with SRAM probes
+taps-sim            PASS, TAPS 6, 7 and 8 give the model's beam words
+crossing-sim        PASS, 0 violations in 17,536 points
+crossing-sim on     FAIL, 7,966 violations, as it must (the copy without the mends)
+the unmended copy
+scan-sim            PASS, 11 chains, 36,453 scan flops, 4,273-cycle shift
+netlist-sim         PASS, bist and tap on the filled top's netlist, 15 SRAMs, 989 s
+column-path         PASS, 4 cycles from 208 pins to 192 register bits
+tm2-top             PASS
+channels-top        PASS, plain channels at most 40.0 um
+fill-timing-pfb     PASS, margin over 1.10 times the fill
+fill-timing-top     PASS, setup +0.174 ns and hold +0.084 ns with fill; setup first
+                    fails at 1.07 times the fill's capacitance
+em-pfb, em-top      PASS, 19.6% and 53.8% of the bar
+grid-report         PASS, 1.128% (VDD) and 1.046% (VSS) at 1.25 times peak
+clock-arrival       PASS, slow clk mean 3.780 ns, partition pins -0.588 to -0.424 ns
+antenna-pfb         PASS, no gate over 200 without a diode
+view-arcs           FAIL as listed: 4 of 8 port checks of the partition, 14 of 24 of
+                    the top (typical, and slow at ``tms`` and ``tdi``, by up to 0.18 ns)
+flat-timing         FAIL: 3 of 24 sessions, hold -0.011 ns at one endpoint under
+                    Liberty 0.1.4 at the fast corner (listed)
+handoff             PASS, 27 files, commit 1438dd3 and release 1.2.1 in the manifest
+==================  ====================================================================
+
+Flat timing with fill now passes in shift mode under both Liberty
+revisions: the flow's bound on ``rst_n`` to the partitions holds (worst
+shift setup +0.389 ns under 0.1.3 and +0.356 ns under 0.1.4, against
+-0.716 ns on top_mends_2). The one failing endpoint is a hold path from
+the input ``scan_in[4]`` to the scan input of a flop in ``u_pfb2``:
+
+.. code-block:: text
+
+   top 0.1.3: worst setup 0.179 ns, worst hold 0.054 ns
+   top 0.1.4: worst setup 0.040 ns, worst hold -0.011 ns
+   Startpoint: scan_in[4] (input port clocked by clk)
+   Endpoint: u_pfb2/u_sfft.u_fft/g_bank[0].entries[229]$_DFF_P_
+   FAIL flat timing with fill: 3 of 24 sessions failed, worst setup 0.040 ns, worst hold -0.011 ns
+
+6 Not run
+=========
+
+The top's density check and its strict antenna check were started after
+the filled top's sign-off, at 20:35, and had not ended when this record
+was written. No whole ``make signoff`` from a clean clone was made.

@@ -134,24 +134,24 @@ the development runs are given in the following table.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Sign-off, `bfn_pfb` | SIGNOFF PASS | SIGNOFF PASS, 30 checks | top_mends_2 |
-| Sign-off, `bfn_pfb_fill` | SIGNOFF PASS | SIGNOFF OPEN on TM2.c alone (listed), 30 checks passed | top_mends_2 |
-| Sign-off, `bfn_top` | SIGNOFF PASS | SIGNOFF PASS, 30 checks, figures recorded | top_mends_2 |
-| Sign-off, `bfn_top_fill` | SIGNOFF PASS | SIGNOFF OPEN (not signed off): 28 checks passed, lock, frozen (7 of 7) and goals (8 of 8) among them, figures recorded; open on drc metal1_pin_Offgrid (7,168 markers inside the partitions' SRAMs) and lvs inside/bfn_pfb, both listed, and levels | top_mends_2 |
-| Setup and hold with the fill level's changes | slack >= 0 | filled top +0.201 ns setup, +0.056 ns hold (sign-off's extraction leaves the fill out) | sign-off of `bfn_top_fill` |
-| Setup, slow corner, 7.233 ns, every mode | slack >= 0 | top +0.325 ns | sign-off of `bfn_top` |
-| Hold, every corner | slack >= 0 | top +0.033 ns | sign-off of `bfn_top` |
-| Static IR drop at peak | top 1.2% | top 0.692%; filled top 0.857% on the narrowed straps | sign-off of `bfn_top` and `bfn_top_fill` |
-| Peak power (workload) | | 293.06 mW | sign-off of `bfn_top` |
-| Clock pin slew | at most 150 ps | top 58.7 ps typical; filled top 91, 59 and 41 ps at the slow, typical and fast corners | sign-off, `make clock-slew-top-fill` |
-| Filled top on the top's database | changes within the goals | 351 cells added, 1 resized, 1 moved, 0 removed, 143 nets rerouted (frozen 7 of 7) | top_mends_2 |
-| Coverage, mutants of the top | 90%; the limits' bars | 98.4% lines, 97.3% branches; 27 of 30, control 17 of 20 | sign-off of `bfn_top` |
-| Scan shift, 11 chains | every chain shifts | 36,452 scan flops, 4,273-cycle shift matches on the filled top's netlist | `make scan-sim` |
+| Sign-off, `bfn_pfb` | SIGNOFF PASS | SIGNOFF PASS, 30 checks | top_mends_4 |
+| Sign-off, `bfn_pfb_fill` | SIGNOFF PASS | SIGNOFF OPEN on TM2.c alone (listed), 30 checks passed | top_mends_4 |
+| Sign-off, `bfn_top` | SIGNOFF PASS | SIGNOFF PASS, 30 checks, figures recorded | top_mends_4 |
+| Sign-off, `bfn_top_fill` | SIGNOFF PASS | SIGNOFF OPEN (not signed off): 28 checks passed, lock, frozen (7 of 7) and goals (8 of 8) among them, figures recorded; open on drc metal1_pin_Offgrid (7,168 markers inside the partitions' SRAMs) and lvs inside/bfn_pfb, both listed, and levels | top_mends_4 |
+| Setup and hold with the fill level's changes | slack >= 0 | filled top +0.179 ns setup, +0.107 ns hold (sign-off's extraction leaves the fill out) | sign-off of `bfn_top_fill` |
+| Setup, slow corner, 7.233 ns, every mode | slack >= 0 | top +0.250 ns | sign-off of `bfn_top` |
+| Hold, every corner | slack >= 0 | top +0.107 ns | sign-off of `bfn_top` |
+| Static IR drop at peak | top 1.2% | top 0.692% (VDD), 0.646% (VSS); filled top 0.857% (VDD), 0.798% (VSS) on the narrowed straps | sign-off of `bfn_top` and `bfn_top_fill` |
+| Peak power (workload) | | 293.31 mW | sign-off of `bfn_top` |
+| Clock pin slew | at most 150 ps | top 62.6 ps typical; filled top 97, 63 and 43 ps at the slow, typical and fast corners, 0 of 3,415 register clock pins over 150 ps | sign-off, `make clock-slew-top-fill` |
+| Filled top on the top's database | changes within the goals | 350 cells added, 7 resized, 5 moved, 0 removed, 135 nets rerouted (frozen 7 of 7) | top_mends_4 |
+| Coverage, mutants of the top | 90%; the limits' bars | 98.2% lines, 97.2% branches; 27 of 30, control 17 of 20 | sign-off of `bfn_top` |
+| Scan shift, 11 chains | every chain shifts | 36,453 scan flops, 4,273-cycle shift matches on the filled top's netlist | `make scan-sim` |
 | Memory BIST on 15 SRAMs, TAP | passes on the final netlist | bist and tap pass on the filled top's netlist | `make netlist-sim` |
-| Fill timing and flat timing with fill | slack >= 0 | fill timing passes at both levels (top +0.199 ns setup, +0.040 ns hold with fill); flat timing fails at the top in shift mode (`rst_n` into the partitions, -0.676 ns) and in hold under Liberty 0.1.4 (-0.010 ns), listed | `make fill-timing`, `make flat-timing` |
-| Static IR drop and grid current at 1.25 x peak | 2%; under 70% of the DC limit | 1.127% (VDD), 1.046% (VSS); current density 53.8% of the bar at the top | `make grid-report`, `make em-top` |
+| Fill timing and flat timing with fill | slack >= 0 | fill timing passes at both levels (top +0.174 ns setup, +0.084 ns hold with fill; setup first fails at 1.07 times the fill's capacitance); flat timing passes under Liberty 0.1.3 (top +0.179 / +0.054 ns) and in shift mode under both revisions, and fails in hold under 0.1.4 at one endpoint, -0.011 ns from `scan_in[4]` into `u_pfb2` (listed) | `make fill-timing`, `make flat-timing` |
+| Static IR drop and grid current at 1.25 x peak | 2%; under 70% of the DC limit | 1.128% (VDD), 1.046% (VSS); current density 53.8% of the bar at the top | `make grid-report`, `make em-top` |
 | TAPS 6, 7 and 8 | beam words of the model | all beam words equal the model at each TAPS | `make taps-sim` |
-| Qualified TAP crossings under resets | stable under the qualifier | fails at 95 of 442 points of `hold` at `rst_n` of 16 cycles (listed) | `make crossing-sim` |
+| Qualified TAP crossings under resets | stable under the qualifier | 0 violations in 17,536 points, TCK 100 to 400 ns, both resets at their minimum and longer (1,407 on the copy before the handshake mend) | `make crossing-sim` |
 
 ## Use
 
