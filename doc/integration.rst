@@ -20,8 +20,8 @@ from the whole run make_signoff_6 (release 1.0.1) and its grid report, unless a
 row names another run. The top of release 1.2.1 is laid out again from
 its mended sources, which include the port ``tdo_en`` (section 2.1), so
 the clock arrivals of section 3.2 and the drop and grid current of
-section 6 are those of the earlier layout until the next whole run
-measures them (run record top_mends_4).
+section 6 are those of the earlier layout; those of the development run
+of release 1.2.1 are in its run record, top_mends_4, section 5.
 
 2 Pins
 ======
