@@ -118,6 +118,11 @@ the router's reading:
    [INFO DRT-0199]   Number of violations = 0.
    [INFO FLW-0998] Antenna gate hold17246/A left at 185.21 of 200 on Metal2.
 
+The picture runs/top_mends_4_floorplan.png, drawn by
+scripts/draw_floorplan.py from the filled top's final database, shows the
+partitions, the top's SRAMs, the density of the top's cells, the signal
+pins and the tap landings.
+
 The worst register clock pin slew of the new top is 43 ps at the fast
 corner over 3,387 register clock pins (``make clock-slew-top``).
 
