@@ -260,10 +260,11 @@ levels (53.8% and 19.6% of the bar), the grid report (1.128% VDD and
 of the partition and the views checks and clock slew of both tops.
 view-arcs fails, as listed. Flat timing with fill passes under Liberty
 0.1.3 and in shift mode, and fails in hold under 0.1.4 by 0.011 ns at one
-endpoint (listed). ``make handoff`` passed with 27 files. The top's
-density check and its strict antenna check were started at the end of
-the run and had not ended when the figures here were taken; the run
-record top_mends_4 says how far they came.
+endpoint (listed). ``make handoff`` passed with 27 files, and the top's
+density check passed (50 markers, none judged failing; TopMetal2 53.44%
+over the die less the keep-out). The top's strict antenna check was
+started at the end of the run and had not ended when the figures here
+were taken (run record top_mends_4, section 6).
 
 Each new own check was run once on a broken input and failed
 (runs/own_checks.rst).
