@@ -262,9 +262,8 @@ view-arcs fails, as listed. Flat timing with fill passes under Liberty
 0.1.3 and in shift mode, and fails in hold under 0.1.4 by 0.011 ns at one
 endpoint (listed). ``make handoff`` passed with 27 files, and the top's
 density check passed (50 markers, none judged failing; TopMetal2 53.44%
-over the die less the keep-out). The top's strict antenna check was
-started at the end of the run and had not ended when the figures here
-were taken (run record top_mends_4, section 6).
+over the die less the keep-out), as did the top's strict antenna check
+(no gate over 200 without a diode).
 
 Each new own check was run once on a broken input and failed
 (runs/own_checks.rst).

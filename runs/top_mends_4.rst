@@ -214,6 +214,8 @@ view-arcs           FAIL as listed: 4 of 8 port checks of the partition, 14 of 2
 flat-timing         FAIL: 3 of 24 sessions, hold -0.011 ns at one endpoint under
                     Liberty 0.1.4 at the fast corner (listed)
 handoff             PASS, 27 files, commit 1438dd3 and release 1.2.1 in the manifest
+antenna-top         PASS, no gate over the ratio of 200 without a diode (started 20:35,
+                    ended 21:26)
 density-top         PASS, 50 markers, none judged failing; TopMetal2 53.44% over the die
                     less the keep-out (windows 52.09% to 54.57%)
 ==================  ====================================================================
@@ -235,6 +237,5 @@ the input ``scan_in[4]`` to the scan input of a flop in ``u_pfb2``:
 6 Not run
 =========
 
-The top's strict antenna check was started after the filled top's
-sign-off, at 20:35, and had not ended when this record was written. No
-whole ``make signoff`` from a clean clone was made.
+No whole ``make signoff`` from a clean clone was made, so the final DEFs
+were not compared with a second build.
